@@ -34,8 +34,9 @@ early: place
 ci:
 	bash scripts/ci.sh
 
+# from the committed sources to GDS, then the sign-off and the project's own checks on it
 signoff:
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_CORES)
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff_all.sh
 
 clean:
 	rm -rf build/*

@@ -17,14 +17,14 @@ source constraints/ports.sdc
 # the chains on clk and rx_clk reach the downlink outputs only through the scan-out muxes, which
 # test_mode selects; shift mode times them against their own clocks
 set_false_path -from [get_clocks {clk rx_clk}] -to [get_ports {dl_data[*]}]
-# the receive inputs reach clk and dl_clk flops only as scan inputs, which shift mode times
-# against those clocks below, not against rx_clk
+# the receive inputs reach clk and dl_clk flops only through the scan-in buffers, which the
+# functional modes disable; shift mode times them against those clocks, as below
 set_false_path -from [get_clocks rx_clk] -through [get_ports {rx_i0[*]}] -to [get_clocks {clk dl_clk}]
 # the tester changes the scan inputs at the shift clock's edge, so their hold is repaired here
 set_input_delay -clock clk -min 0.0 -add_delay [get_ports {rx_i0[0] rx_i0[1] rx_i0[2] rx_i0[3] rx_i0[4] rx_i0[5]}]
 set_input_delay -clock dl_clk -min 0.0 -add_delay [get_ports {rx_i0[7]}]
 
 # downlink outputs
-# with both corners in one session the forwarded clock's latency mixes them, so the outputs' hold
-# is set by the data-select delay cells and judged one corner at a time after the tree
-set_false_path -hold -to [get_ports {dl_valid dl_data[*]}]
+# with both corners in one session the forwarded clock's latency mixes them, and repair then
+# strips the select delay line; the outputs are balanced by hand and judged one corner at a time
+set_false_path -to [get_ports {dl_valid dl_data[*]}]

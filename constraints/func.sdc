@@ -15,7 +15,6 @@ source constraints/crossings.sdc
 source constraints/ports.sdc
 
 # scan inputs
-# the receive inputs reach clk and dl_clk flops only as the scan inputs of their chains, which
-# scan_en leaves unselected in this mode; they keep the crossing bound, with no hold check
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rx_i0[*]}] -to [get_clocks {clk dl_clk}]
-set_false_path -hold -from [get_ports {rx_i0[*]}] -to [get_clocks {clk dl_clk}]
+# each chain takes its scan input through a buffer of its own, which feeds only the chain's first
+# scan input, unselected while scan_en is low in this mode
+set_disable_timing [get_cells {u_core.u_scan_in_*}]

@@ -335,15 +335,17 @@ Floorplan
 ---------
 
 The die is square. Each pad row is 320 um deep: a 70 um bond pad, a 70 um
-seal-ring offset and a 180 um pad cell. A 35 um space for the core ring
-brings the core margin to 355.2 um. The pads alone fix a core of at least
+seal-ring offset and a 180 um pad cell. The core ring sits in a 100 um
+space inside the pad rows, wider than the ring needs, because the space
+beside the flush west bank column carries vertical routes across the bank
+rows together with the column gap and the east corridor. The pads alone fix a core of at least
 1,736 um: the north and east rows each carry 17 pads of 80 um and two
 10 um gaps between abutting supply pads, 1,380 um, and must end before the
 keep-out. The cells fix more: 0.805 mm2 of synthesized cells (flip-flops at
 their scan size, synthesis buffers excluded) and 0.897 mm2 of SRAM at 53%
-utilization need a core of 1,792 um. The core is therefore 1,793.28 x
-1,791.72 um (on the 0.48 um site and 0.42 um row grids) and the die
-2,504 um square, about 3% above the pad-limited size. The flow's
+utilization needed a core of 1,792 um for the trial netlist, and
+1,754 um for the 128-entry netlist. With the 100 um ring space the die is
+2,594 um square. The flow's
 ``die_size.tcl`` derives these figures from the synthesized netlist and
 says which limit applied.
 

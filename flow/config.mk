@@ -44,7 +44,7 @@ export DONT_BUFFER_PORTS = 1
 export PAD_MAP = $(FLOW_SCRIPTS)/pad_map.txt
 export PAD_PITCH = 80
 export SUPPLY_PAD_GAP = 10
-export CORE_RING_SPACE = 35
+export CORE_RING_SPACE = 100
 export CORE_UTIL_TARGET = 53
 export CORE_UTIL_LIMITS = 48 60
 export KEEPOUT_FRACTION = 0.05
@@ -77,12 +77,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.03
-export SELECT_DELAY_CELLS = 2
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect.tcl
+# setup reads pessimistic at global route and repair there is slow at this size; the routed
+# database is repaired from extracted parasitics by the ECO stage instead
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_REPORT_METRICS = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/connect.tcl

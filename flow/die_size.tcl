@@ -90,3 +90,11 @@ puts [format "die size: core %d um, die %d um, limited by the %s" $core $die $li
 
 set ::env(DIE_AREA) "0 0 $die $die"
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$die - $margin_x}] [expr {$die - $margin_y}]]
+
+# the downlink select delay line is built of delay cells, which the buffer removal after this
+# hook would take out
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}

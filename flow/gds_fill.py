@@ -25,7 +25,9 @@ elif step == "active":
     # cells, macros and pads keep their own Activ; fill stays 1.1 um clear of their outlines
     outlines = pya.Region()
     for instance in top.each_inst():
-        outlines.insert(instance.bbox())
+        name = layout.cell(instance.cell_index).name
+        if name != "sealring" and not name.endswith("_FILL_CELL"):
+            outlines.insert(instance.bbox())
     free = inside - outlines.sized(int(1.1 / dbu))
 
     # 3.4 um squares on a 5 um pitch, as the kit's own Activ fill, drawn in the top cell

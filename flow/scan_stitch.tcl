@@ -31,19 +31,23 @@ proc driver {net} {
   return ""
 }
 
-# clock pad net and edge of a clock pin, through buffers, inverters and clock gates
+# clock pad net, edge and gating of a clock pin, through buffers, inverters and clock gates
 proc clock_source {net} {
   set inverted 0
+  set gated 0
   while {[set term [driver $net]] ne ""} {
     set inst [$term getInst]
     switch -glob [[$inst getMaster] getName] {
-      sg13g2_IOPad* { return [list [$net getId] $inverted] }
+      sg13g2_IOPad* { return [list [$net getId] $inverted $gated] }
       sg13g2_buf_* { set net [[$inst findITerm A] getNet] }
       sg13g2_inv_* {
         set net [[$inst findITerm A] getNet]
         set inverted [expr {!$inverted}]
       }
-      sg13g2_*lgcp_* { set net [[$inst findITerm CLK] getNet] }
+      sg13g2_*lgcp_* {
+        set net [[$inst findITerm CLK] getNet]
+        set gated 1
+      }
       default { return "" }
     }
   }
@@ -67,6 +71,19 @@ proc sole_load {net} {
       return $term
     }
     set net [[[$term getInst] findITerm X] getNet]
+  }
+  return ""
+}
+
+# the flop that drives a flop's data input through buffers only, if any
+proc feeding_flop {flop} {
+  set net [[$flop findITerm D] getNet]
+  while {$net ne "NULL" && [set term [driver $net]] ne ""} {
+    set inst [$term getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL" ? $inst : ""}]
+    }
+    set net [[$inst findITerm A] getNet]
   }
   return ""
 }
@@ -123,7 +140,7 @@ foreach flop $flops {
     continue
   }
   set after [$term getInst]
-  if {$after ne $flop && [dict exists $domain $after] && [dict get $domain $after] eq [dict get $domain $flop]} {
+  if {$after ne $flop && [dict exists $domain $after] && [lrange [dict get $domain $after] 0 1] eq [lrange [dict get $domain $flop] 0 1]} {
     dict set next $flop $after
     dict set previous $after $flop
   }
@@ -190,9 +207,38 @@ foreach clock [lsort -unique [lmap chain $chains {lindex $chain 1}]] {
     lassign [lindex $chains $index] scan_in clock scan_out
     set falling [lmap run $strip {expr {[lindex [dict get $domain [lindex $run 0]] 1] ? $run : [continue]}}]
     set rising [lmap run $strip {expr {[lindex [dict get $domain [lindex $run 0]] 1] ? [continue] : $run}}]
-    set order [concat {*}[snake $falling] {*}[snake $rising]]
+    set walk [concat [snake $falling] [snake $rising]]
 
-    set net [pad_net $block $scan_in]
+    # the first flop should not sit behind a clock gate, whose branch of the tree is the latest,
+    # and should take its data straight from a flop, whose path has time to spare
+    set edge [lindex [dict get $domain [lindex $walk 0 0]] 1]
+    set candidates [lmap run $walk {expr {[lrange [dict get $domain [lindex $run 0]] 1 2] eq [list $edge 0]}}]
+    set first -1
+    foreach run $walk fit $candidates {
+      set feeder [feeding_flop [lindex $run 0]]
+      if {$fit && $feeder ne "" && [dict exists $domain $feeder]
+          && [lrange [dict get $domain $feeder] 0 1] eq [lrange [dict get $domain [lindex $run 0]] 0 1]} {
+        set first [lsearch -exact $walk $run]
+        break
+      }
+    }
+    if {$first < 0} {
+      set first [lsearch -exact $candidates 1]
+    }
+    if {$first > 0} {
+      set walk [linsert [lreplace $walk $first $first] 0 [lindex $walk $first]]
+    }
+    set order [concat {*}$walk]
+
+    # the scan input reaches the chain through a buffer of its own, which the functional modes
+    # disable and which hold repair can delay apart from the receive register on the same pad
+    set head [lindex $order 0]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] u_core.u_scan_in_$index]
+    set net [odb::dbNet_create $block u_core.scan_in\\\[$index\\\]]
+    [$buffer findITerm A] connect [pad_net $block $scan_in]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$head getLocation]
+    $buffer setPlacementStatus PLACED
     foreach flop $order {
       [$flop findITerm SCD] connect $net
       set net [[$flop findITerm Q] getNet]

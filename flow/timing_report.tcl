@@ -6,7 +6,10 @@ read_db $::env(RESULTS_DIR)/$::env(TIMING_DATABASE)
 set ::clock_tree_built 1
 read_sdc constraints/$::env(TIMING_MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[grt::have_routes]} {
+set routed [lsearch -exact [lmap net [[ord::get_db_block] getNets] {expr {[$net getWire] ne "NULL"}}] 1]
+if {$routed >= 0} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -64,4 +64,13 @@ core, macros included.
      - not run
      - 55.0%
      - Corridor floorplan, scan stitching and clock tree
+   * - corridor-2
+     - global route (standalone)
+     -
+     -
+     -
+     - 0
+     - not run
+     - 55.0%
+     - Corridor floorplan, scan stitching and clock tree
 

@@ -22,10 +22,26 @@ bank channel and the north band (packer and allocator logic, bank read
 registers, control). With the column gap at 100 um the gap and the west
 ring space are full (20 of 20 tracks a cell), and the rest goes over the
 banks on Metal5, where the SRAM straps take part of the tracks. The trial
-floorplan's 224 um gap carried these nets. This is open: the next step is
-to keep the wide column gap and move the reader's side of the downlink
-FIFO and the units that talk to the north band so that fewer nets cross
-the bank row, or to take the corridor from the gap's width.
+floorplan's 224 um gap carried these nets.
+
+Steering the placer did not change the count: with the rate tables fixed
+in the north band, the packers under the gap, or the north band's density
+capped, 655 to 720 nets still crossed the upper bank row, and 200 to 400
+of them only moved to the lower bank row. Vertical tracks across a bank
+row exist only in the column gap, the corridor and the two ring spaces,
+255 um in all with a 35 um ring space. The core ring space was therefore
+widened from 35 to 100 um (core size and utilization unchanged, die
+2,594 um), which gives the flush west bank column and the corridor 65 um
+more of routing each, and global routing derates Metal2 by 0.2 and
+Metal4, 8% used, by 0.15 instead of 0.3 (``flow/pre_route.tcl``). A standalone global
+route of that placement then has no overflow, in 2:04 (Metal2 24.0%,
+Metal3 27.7%, Metal4 7.9%, Metal5 9.4% of tracks used); with 0.3 on every
+layer it has 66, on one net through the east pad row. The flow's own
+global route of this floorplan is recorded in the first-pass record.
+
+The flow's buffer removal also deleted the RTL's three select delay cells
+of the downlink transmitter. They are now marked dont_touch before global
+placement, and the floorplan check has an item for them.
 
 Scan
 ----

@@ -259,8 +259,11 @@ def check_macros(block, settings, keepout):
         box = rect(inst.getBBox())
         near = odb.Rect(max(box.xMin() - halo, core.xMin()), max(box.yMin() - halo, core.yMin()),
                         min(box.xMax() + halo, core.xMax()), min(box.yMax() + halo, core.yMax()))
+        # fill and the antenna diodes beside the macro pins belong there; logic does not
         crowded += [cell.getName() for cell in block.getInsts()
-                    if cell.getMaster().getType().startswith("CORE") and overlaps(rect(cell.getBBox()), near)]
+                    if cell.getMaster().getType().startswith("CORE")
+                    and cell.getMaster().getType() not in ("CORE_SPACER", "CORE_ANTENNACELL")
+                    and overlaps(rect(cell.getBBox()), near)]
     report("macro_halos", not crowded, f"{len(crowded)} cells within {settings['MACRO_HALO']} um of a macro" + (f": {', '.join(crowded[:5])}" if crowded else ""))
 
 
@@ -398,6 +401,9 @@ def check_output_muxes(block, settings):
         if distance > bound or not mux.isFixed():
             far.append(f"{mux.getName()} {distance:.1f} um from {pad.getName()}" + ("" if mux.isFixed() else ", not fixed"))
     masters = {mux.getMaster().getName() for _, _, mux in muxes if mux}
+    delays = [inst.getName() for inst in block.getInsts()
+              if inst.getName().startswith("u_core.u_dl_tx.u_select_delay.") and inst.getMaster().getName().startswith("sg13g2_dlygate")]
+    report("select_delay", bool(delays), f"{len(delays)} delay cells in the downlink data select")
     report("output_muxes", len(muxes) == 18 and not far and len(masters) == 1,
            f"{len(muxes)} downlink output muxes of {', '.join(sorted(masters))}, fixed within {bound:g} um of their pads"
            + (f"; {'; '.join(far[:4])}" if far else ""))

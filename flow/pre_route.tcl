@@ -1,0 +1,41 @@
+# the nets that cross the bank rows have only Metal2 and Metal4 tracks in the column gap, the
+# corridor and the ring spaces; both layers carry little elsewhere (26% and 9% of their tracks
+# after the tree), so global routing derates them less than the uniform figure the placer used
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal4 0.15
+
+# the SRAM abstracts carry no antenna areas, so the router cannot see the gates behind their inputs
+# nor the gates that their outputs drive through long wires: each such net gets a diode beside the
+# macro pin or beside the driven gate, placed legally before the first route
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach term [$macro getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$term isInputSignal]} {
+      set places [list [$term getBBox]]
+    } elseif {[$term isOutputSignal]} {
+      set places [lmap load [$net getITerms] {expr {[$load isInputSignal] && [$load getInst] ne $macro ? [[$load getInst] getBBox] : [continue]}}]
+    } else {
+      continue
+    }
+    foreach place $places {
+      set cell [odb::dbInst_create $block $diode [format "antenna_macro_%d" $count]]
+      [$cell findITerm A] connect $net
+      $cell setLocation [$place xMin] [$place yMin]
+      $cell setPlacementStatus PLACED
+      incr count
+    }
+  }
+}
+puts "pre_route: $count antenna diodes on the SRAM nets"
+global_connect
+detailed_placement
+check_placement

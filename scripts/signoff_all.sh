@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# make signoff: the layout from the committed sources to a sealed and filled GDS, the sign-off
+# command on it in every mode and corner, and the project's own checks on the same database.
+# Keeps going after a failed check and ends with the count; a missing GDS stops it.
+set -u
+jobs=${NUM_CORES:-8}
+results=build/flow/results/ihp-sg13g2/fdbaq_chip/base
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        failed_steps="$failed_steps $name"
+        echo "=== $name: FAILED"
+    fi
+}
+
+step gds make gds NUM_CORES="$jobs"
+if [ ! -f "$results/6_final.gds" ] || [ ! -f "$results/6_final.odb" ]; then
+    echo "no final database or GDS: nothing to sign off"
+    echo "$passed passed, $((failed + 1)) failed"
+    exit 1
+fi
+
+# SIGNOFF OPEN (every miss on the pending list) exits 0 and SIGNOFF FAIL exits 1
+step signoff signoff run signoff/fdbaq_chip.toml --out build/signoff/full -j "$jobs"
+step floorplan-check openroad -exit -no_splash -python scripts/check_floorplan.py "$results/6_final.odb" flow/config.mk
+step scan-sim bash tests/scan/run.sh "$results/6_final.odb" build/scan/final
+step fourstate make fourstate
+step current-density make current-density
+step peak-power make peak-power
+step timing make timing TIMING_DATABASE=6_final.odb NUM_CORES="$jobs"
+
+if [ -n "$failed_steps" ]; then
+    echo "failed steps:$failed_steps"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -23,8 +23,8 @@ repair, routing, GDS and the full sign-off are the next work.
 | Hold, slow and fast corners | no violation | -2.105 ns slow, -1.058 ns fast, before hold repair (SRAM inputs, scan links) | corridor-1 |
 | Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | bench `workload`, d082680 |
 | Size | about 31,000 cells | 36,467 logic cells, 47,212 with buffers (128-entry tables) | synth-size, d082680 |
-| Starting utilization | 53%, square die, near pad-limited | 55.0% placed; die 2,464 um square, core 1,754 um; the pads alone need a 1,736 um core | corridor-1 |
-| Routability | no global-route overflow | 20,803 (open: nets between the bank channel and the north band) | corridor-1 |
+| Starting utilization | 53%, square die, near pad-limited | 55.0% placed; core 1,754 um, die 2,594 um square with a 100 um ring space for routing; the pads alone need a 1,736 um core | corridor-1, corridor-2 |
+| Routability | no global-route overflow | 0 at global route with the wider ring space (20,803 before) | corridor-2 |
 | Static IR drop | at most 2% per rail at 1.25 times peak power | not yet run | |
 | DC current density | at most 70% of the LEF limit | not yet run | |
 | RTL coverage | 90% of lines and branches | 99.25% lines, 96.09% branches | `signoff --only coverage`, d082680 |
@@ -47,8 +47,7 @@ simulation (BIST included) on the clock-tree database.
 
 Open, each listed in `signoff/pending` or in the run records:
 the mutant bar (23 of 30 caught; the seven survivors change nothing at the
-pins or were shown unreachable); global-route overflow between the bank
-channel and the north band; hold repair; routing, GDS, DRC, LVS, IR drop
+pins or were shown unreachable); hold repair; routing, GDS, DRC, LVS, IR drop
 and current density. The current-density check fails on the placed trial
 database at an assumed activity (SRAM Via4 arrays and the rate-table clock
 gates before a tree), so the grid over the SRAMs needs more cuts.
