@@ -28,3 +28,7 @@ set_input_delay -clock dl_clk -min 0.0 -add_delay [get_ports {rx_i0[7]}]
 # with both corners in one session the forwarded clock's latency mixes them, and repair then
 # strips the select delay line; the outputs are balanced by hand and judged one corner at a time
 set_false_path -to [get_ports {dl_valid dl_data[*]}]
+
+# a tighter slew bound than the cells' own 2.5 ns for the flow's repairs only: routed wires came
+# out several times longer than placement estimated on the nets that cross the bank rows
+set_max_transition 1.0 [current_design]

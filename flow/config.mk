@@ -69,6 +69,7 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/output_muxes.tcl
 export SCAN_CHAINS = $(FLOW_SCRIPTS)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
 

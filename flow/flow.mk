@@ -5,7 +5,7 @@ NUM_CORES ?= 4
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: flow-synth flow-floorplan place floorplan-check cts route gds timing flow-clean
+.PHONY: flow-synth flow-floorplan place floorplan-check cts route eco gds timing flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -25,11 +25,25 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# the ECO stage repairs the routed database from extracted parasitics (flow/eco.tcl); its result
+# then stands in for the routed database, and its own file stays the newer, so that make runs
+# it once for each route
+ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
+eco: route
+	$(MAKE) --no-print-directory $(ECO_ODB)
+
+$(ECO_ODB): $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_4_eco.log
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_eco.odb
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
 # the seal ring and the kit's metal fill come from the kit's own scripts; the metal fill is kept
 # out of the keep-out by markers, and Activ is filled by a script of our own
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-gds: route
+gds: eco
 	$(ORFS) finish
 	set -e; \
 	box=$$(openroad -exit -no_splash -python flow/gds_box.py $(FLOW_RESULTS)/6_final.odb 2> /dev/null | tail -1); \

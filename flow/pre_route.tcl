@@ -1,8 +1,5 @@
-# the nets that cross the bank rows have only Metal2 and Metal4 tracks in the column gap, the
-# corridor and the ring spaces; both layers carry little elsewhere (26% and 9% of their tracks
-# after the tree), so global routing derates them less than the uniform figure the placer used
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal4 0.15
+# routing layers and their global-route derating
+source [file dirname [info script]]/route_layers.tcl
 
 # the SRAM abstracts carry no antenna areas, so the router cannot see the gates behind their inputs
 # nor the gates that their outputs drive through long wires: each such net gets a diode beside the

@@ -14,9 +14,12 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 set keepout [expr {sqrt($::env(KEEPOUT_FRACTION)) * ($x1 - $x0)}]
 set keepout_x [ord::microns_to_dbu [expr {$x0 + floor(($x1 - $x0 - $keepout) / $site) * $site}]]
 set keepout_y [ord::microns_to_dbu [expr {$y0 + floor(($y1 - $y0 - $keepout) / $row) * $row}]]
+# the row under the keep-out goes too: its top rail would straddle the keep-out's Metal1
+# obstruction, which trims it and leaves that row's cells without supply
+set clear_y [expr {$keepout_y - [ord::microns_to_dbu $row]}]
 foreach one [$block getRows] {
   set box [$one getBBox]
-  if {[$box yMin] < $keepout_y || [$box xMax] <= $keepout_x} {
+  if {[$box yMin] < $clear_y || [$box xMax] <= $keepout_x} {
     continue
   }
   set site_master [$one getSite]

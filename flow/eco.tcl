@@ -1,0 +1,91 @@
+# ECO stage on the routed database: timing and electrical repair from extracted parasitics, then
+# an incremental route of the nets that changed, fill and supply connection again.
+# Reads 5_route.odb and writes 5_4_eco.odb; run by 'make eco' through the flow's run target.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+source $::env(FASTROUTE_TCL)
+source [file dirname [info script]]/route_layers.tcl
+set block [ord::get_db_block]
+
+# one extraction serves both corners: the flow carries one set of rules
+proc extract {} {
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc summary {stage} {
+  puts "eco $stage: setup [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]] ns, hold [format %.3f [expr {1e9 * [sta::worst_slack_cmd min]}]] ns,\
+ slew [sta::max_slew_violation_count] and capacitance [sta::max_capacitance_violation_count] violations"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3
+}
+
+extract
+summary "before"
+
+# the downlink select line and the output registers' clock delay cells keep their place; fill and
+# the routed nets that repair leaves alone keep their wires
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_dl_tx.u_select_delay* [$inst getName]] || [string match u_core.u_dl_tx.u_clock_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  } else {
+    $inst setDoNotTouch 0
+  }
+}
+remove_fillers
+
+# remember every instance's place and every net's connections, to find what repair changed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# nets of every new, resized or moved cell lose their wires, so that the router takes them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+extract
+summary "after"
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+puts "eco: done"
