@@ -2,10 +2,14 @@ include = "signoff/fdbaq_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's results; another run's folder is given by -D results=...
+[vars]
+results = "build/flow/results/ihp-sg13g2/fdbaq_chip/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/fdbaq_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/fdbaq_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/fdbaq_chip/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # kit SRAM and pad views at every corner; the kit ships its SRAM fast view at -55 C only
 [[corner]]
