@@ -30,8 +30,11 @@ if [ ! -f "$results/6_final.gds" ] || [ ! -f "$results/6_final.odb" ]; then
     exit 1
 fi
 
-# SIGNOFF OPEN (every miss on the pending list) exits 0 and SIGNOFF FAIL exits 1
-step signoff signoff run signoff/fdbaq_chip.toml --out build/signoff/full -j "$jobs"
+# SIGNOFF OPEN (every miss on the pending list) exits 0 and SIGNOFF FAIL exits 1. This run
+# follows a change of the layout, so it writes its figures to runs/signoff.csv (--record), which
+# is committed with the records of the run
+step signoff signoff run signoff/fdbaq_chip.toml --out build/signoff/full -j "$jobs" --record
+step picture "${PYTHON_EXE:-python3}" scripts/layout_picture.py "$results/6_final.gds" build/layout.png
 step floorplan-check openroad -exit -no_splash -python scripts/check_floorplan.py "$results/6_final.odb" flow/config.mk
 step scan-sim bash tests/scan/run.sh "$results/6_final.odb" build/scan/final
 step fourstate make fourstate
