@@ -55,7 +55,20 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# only new and resized cells move in legalization: the others are locked around it
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # nets of every new, resized or moved cell lose their wires, so that the router takes them again
@@ -78,7 +91,9 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+# the incremental route takes the changed nets only; it may leave congestion for the detailed
+# router to resolve rather than search without end
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)

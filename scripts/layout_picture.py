@@ -2,8 +2,8 @@
 
 usage: $PYTHON_EXE scripts/layout_picture.py LAYOUT.gds PICTURE.png [SIZE]
 
-Draws Metal2 to Metal5 (signal routing), TopMetal1 and TopMetal2 (supply grid) and the cell
-outlines of the top cell's macros and pads, flat, on a white ground.
+Draws Metal2 to Metal5 (signal routing, and the SRAMs' own metal, which fills their outlines) and
+TopMetal1 and TopMetal2 (supply grid and pads) of the whole hierarchy, on a white ground.
 """
 import sys
 
