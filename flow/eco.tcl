@@ -46,9 +46,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # remember every instance's place and every net's connections, to find what repair changed
+proc connections {net} {
+  return [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set joined {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set joined [$net getName] [connections $net]
+  }
 }
 
 global_route -start_incremental
@@ -83,6 +92,13 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
       }
     }
+  }
+}
+# and every net whose pins changed: inserted buffers, swapped pins, new nets
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK} && (![dict exists $joined $name] || [dict get $joined $name] ne [connections $net])} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

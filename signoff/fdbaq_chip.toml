@@ -71,7 +71,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_core.u_reset.u_dl_ack_far.q", "u_core.u_reset.u_rx_ack_far.q"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode every asynchronous clear follows rst_n through the bypass mux, and rst_n is held inactive while the chains shift; the scan shift simulation checks that no clear falls"
 
