@@ -101,6 +101,18 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# and every net on an SRAM pin: those pins lie off the routing grid, and the router cannot read
+# back its own off-grid access to them (DRT-1010, non-orthogonal wire)
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
