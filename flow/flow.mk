@@ -32,11 +32,19 @@ ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
 eco: route
 	$(MAKE) --no-print-directory $(ECO_ODB)
 
+# A failed ECO leaves the routed database as it was and a marker, 5_4_eco.failed, so that the run
+# still ends in a GDS; make signoff fails its eco step on the marker
 $(ECO_ODB): $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
-	grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_4_eco.log
+	rm -f $(FLOW_RESULTS)/5_4_eco.failed
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_eco.odb
-	cp $@ $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
+	if grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_4_eco.log; then \
+	  cp $@ $(FLOW_RESULTS)/5_route.odb; \
+	else \
+	  echo "ECO failed: the routed database goes on unrepaired"; \
+	  echo "see $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_4_eco.log" > $(FLOW_RESULTS)/5_4_eco.failed; \
+	  cp $(FLOW_RESULTS)/5_route.odb $@; \
+	fi
 	touch $@
 
 # the seal ring and the kit's metal fill come from the kit's own scripts; the metal fill is kept

@@ -30,6 +30,9 @@ if [ ! -f "$results/6_final.gds" ] || [ ! -f "$results/6_final.odb" ]; then
     exit 1
 fi
 
+# the ECO stage leaves a marker when it failed and the routed database went on unrepaired
+step eco test ! -e "$results/5_4_eco.failed"
+
 # SIGNOFF OPEN (every miss on the pending list) exits 0 and SIGNOFF FAIL exits 1. This run
 # follows a change of the layout, so it writes its figures to runs/signoff.csv (--record), which
 # is committed with the records of the run
