@@ -456,4 +456,19 @@ path: they change only four cycles after the last compare, and the
 testbench asserts it. ``rst_n`` and every crossing are bounded by
 ``set_max_delay`` of 8.333 ns.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3d4090a (the quantizer's registered
+end-of-block flag on the threshold load enable), the RTL that the first
+full pass took through routing, GDS and sign-off. The reports of that
+pass called for no RTL change: its misses are in the flow's repair,
+the supply rows and the downlink output window, and are handled in the
+flow and the constraints. Its findings on the RTL are listed with the
+pass (the memory BIST collars' equal pattern registers merged by
+synthesis into one that feeds all ten comparators). From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit, and coverage (90% of lines and branches) runs in CI
+with the bench and the mutants.
+
 .. include:: protocol_models.rst
