@@ -29,15 +29,17 @@ route: cts
 # then stands in for the routed database, and its own file stays the newer, so that make runs
 # it once for each route
 ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
+# an ECO that has not ended in this many seconds counts as failed
+ECO_TIMEOUT ?= 3600
 eco: route
 	$(MAKE) --no-print-directory $(ECO_ODB)
 
-# A failed ECO leaves the routed database as it was and a marker, 5_4_eco.failed, so that the run
+# A failed or timed-out ECO leaves the routed database as it was and a marker, 5_4_eco.failed, so that the run
 # still ends in a GDS; make signoff fails its eco step on the marker
 $(ECO_ODB): $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco.failed
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
+	timeout $(ECO_TIMEOUT) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
 	if grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_4_eco.log; then \
 	  cp $@ $(FLOW_RESULTS)/5_route.odb; \
 	else \

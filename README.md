@@ -7,11 +7,17 @@ samples at one of five rates with a flexible dynamic block-adaptive
 quantizer, and sends the coded blocks as packets over a 16-bit DDR downlink.
 The core runs at 120 MHz with ten SRAMs inside a ring of 75 pads.
 
-<img src="runs/place_trial.png" width="420" alt="placed trial chip">
+<img src="runs/first_pass.png" width="420" alt="routed, sealed and filled chip of the first full pass">
 
-The design is **not signed off**. The netlist is placed with stitched scan
-chains and has a clock tree, on which setup is met in every mode; hold
-repair, routing, GDS and the full sign-off are the next work.
+The design is **not signed off**. The first full pass took the chip
+through routing to a sealed and filled GDS and ran the full sign-off on it
+in every mode at every corner (`runs/first_pass.rst`): setup, hold,
+recovery, slew and capacitance, the downlink output window, a cut supply
+rail under the keep-out and the metal and Activ fill's DRC are the open
+classes. The flow now carries the fixes that pass called for (supply rows,
+reset trees, a slew bound, an ECO stage on the routed database); its run
+from a clean checkout by `make signoff` is recorded with the pass. The RTL
+is frozen (see below).
 
 ## Targets and results
 
@@ -20,17 +26,25 @@ repair, routing, GDS and the full sign-off are the next work.
 | Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | setup slack after the tree +0.063 ns (func, mbist), +0.043 ns (shift), placement parasitics | corridor-1 |
 | Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | setup +2.81 ns at the slow corner after the tree, propagated clocks | corridor-1 |
 | Receive inputs | 4.5 ns of 10 ns | setup +0.085 ns at the slow corner after the tree; hold -0.203 ns at the fast corner before repair | corridor-1 |
-| Hold, slow and fast corners | no violation | -2.105 ns slow, -1.058 ns fast, before hold repair (SRAM inputs, scan links) | corridor-1 |
+| Hold, slow and fast corners | no violation | -0.260 ns slow, -0.166 ns fast after routing, before the ECO stage (scan links across the channels, downlink FIFO) | first-pass |
 | Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | bench `workload`, d082680 |
 | Size | about 31,000 cells | 36,467 logic cells, 47,212 with buffers (128-entry tables) | synth-size, d082680 |
 | Starting utilization | 53%, square die, near pad-limited | 55.0% placed; core 1,754 um, die 2,594 um square with a 100 um ring space for routing; the pads alone need a 1,736 um core | corridor-1, corridor-2 |
-| Routability | no global-route overflow | 0 at global route with the wider ring space (20,803 before) | corridor-2 |
-| Static IR drop | at most 2% per rail at 1.25 times peak power | not yet run | |
+| Routability | no global-route overflow | 0 at global route and 0 router violations after detailed routing (first pass); 0 at global route for the flow with reset trees | first-pass, second-pass |
+| Static IR drop | at most 2% per rail at 1.25 times peak power | not judged in the first pass: VDD was cut in two by the rail under the keep-out | first-pass |
 | DC current density | at most 70% of the LEF limit | not yet run | |
 | RTL coverage | 90% of lines and branches | 99.25% lines, 96.09% branches | `signoff --only coverage`, d082680 |
 | Mutants | 85% of 30, 70% of 20 in control | 76.7% (23 of 30, pending), 80% (16 of 20) | `signoff --only mutants`, d082680 |
 
-The chip is one flat level, so sign-off's timing is the flat timing.
+The chip is one flat level: there is no hardened block, so sign-off's
+timing is the flat timing of the whole chip and the `levels` check has no
+block to judge.
+
+RTL freeze: the RTL is frozen at commit 3d4090a, the RTL of the first full
+pass, whose reports called for no RTL change (`doc/plan.rst`, RTL freeze).
+A later RTL change needs a reason from a report, a review or a failing
+test. Coverage (90% of lines and branches) runs in CI with the bench and
+the mutants.
 
 ## What is closed and what is open
 
@@ -73,10 +87,11 @@ also needs Debian's `rumur`.
 | `make floorplan-check` | utilization, keep-out, pads, macros, channel density, layers and supplies of the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | trace and shift every scan chain of a database (`SCAN_ODB=...`) |
-| `make cts`, `make route`, `make gds` | the flow on through the clock tree, routing and a sealed, filled GDS |
+| `make cts`, `make route`, `make eco`, `make gds` | the flow on through the clock tree, routing, the ECO stage on the routed database (`flow/eco.tcl`) and a sealed, filled GDS |
+| `make timing TIMING_DATABASE=6_final.odb` | worst paths, port-register skew and the downlink output muxes' select lag (DR-11), one mode and one corner a session |
 | `make current-density`, `make peak-power` | the project's checks on the full sign-off run's current files and power figures |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
-| `make signoff` | the full sign-off run |
+| `make signoff` | from the sources to a sealed, filled GDS, then the full sign-off run (recording its figures in `runs/signoff.csv`) and the project's own checks on that database: ECO marker, global-route overflow, floorplan and scan check, scan shift simulation, four-state run, current density, peak power, timing reports, layout picture (several hours) |
 
 ## Layout of the repository
 
