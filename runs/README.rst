@@ -3,8 +3,9 @@ Runs
 
 One row for each run that decided something. Timing is the flow's own
 report at the slow corner with ideal clocks before the clock tree, so hold
-is before any repair. Area is the placed standard-cell utilization of the
-core, macros included.
+is before any repair, up to corridor-2; from first-pass on the figures are
+sign-off's, on extracted parasitics at each corner. Area is the placed
+standard-cell utilization of the core, macros included.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +75,12 @@ core, macros included.
      - 55.0%
      - Corridor floorplan, scan stitching and clock tree
 
+   * - first-pass
+     - sealed and filled GDS, full sign-off (sign-off timing)
+     - -10.333 (func, slow)
+     - -3,388 (1,501 endpoints)
+     - -0.260 (slow), -0.166 (fast)
+     - 0
+     - 0 router; kit deck: see record
+     - 55.0% placed
+     - First full pass
