@@ -82,10 +82,34 @@ def keepout_box(block, fraction):
 
 def check_utilization(block, settings):
     low, high = (float(value) for value in settings["CORE_UTIL_LIMITS"].split())
+    # fill cells are not utilization; the routed database has them in every free site
     used = sum(area(block, rect(inst.getBBox())) for inst in block.getInsts()
-               if inst.getMaster().getType() in ("CORE", "BLOCK") or inst.getMaster().getType().startswith("CORE_"))
+               if inst.getMaster().getType() in ("CORE", "BLOCK")
+               or (inst.getMaster().getType().startswith("CORE_") and inst.getMaster().getType() != "CORE_SPACER"))
     percent = 100.0 * used / area(block, block.getCoreArea())
     report("utilization", low <= percent <= high, f"{percent:.1f}% of the core (limits {low:g} to {high:g})")
+
+
+def wire_spans(wire):
+    """(layer name, rectangle) of each wire segment and via point of a routed net, from the decoder
+    (this OpenROAD's Python has no wire shape iterator); a via counts on its top layer"""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    previous = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        layer = decoder.getLayer()
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            previous = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+            if previous is not None and layer is not None:
+                yield layer.getName(), odb.Rect(min(x, previous[0]), min(y, previous[1]), max(x, previous[0]), max(y, previous[1]))
+            previous = (x, y)
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA) and layer is not None and previous is not None:
+            yield layer.getName(), odb.Rect(previous[0], previous[1], previous[0], previous[1])
 
 
 def check_keepout(block, settings, keepout):
@@ -123,9 +147,9 @@ def check_keepout(block, settings, keepout):
                     shapes.append(f"{net.getName()} {'/'.join(sorted(set(layers)))}")
         wire = net.getWire()
         if wire:
-            for box in wire.getGeometry():
-                if box.getTechLayer().getName() in SIGNAL_LAYERS and overlaps(box.getBox(), keepout):
-                    shapes.append(f"{net.getName()} {box.getTechLayer().getName()}")
+            for name, box in wire_spans(wire):
+                if name in SIGNAL_LAYERS and overlaps(box, keepout):
+                    shapes.append(f"{net.getName()} {name}")
     report("keepout_shapes", not shapes, f"{len(shapes)} Metal1 to Metal5 shapes inside" + (f": {', '.join(shapes[:5])}" if shapes else ""))
 
 
@@ -279,11 +303,16 @@ def check_bank_channel(block, db):
     cells = 0.0
     for inst in block.getInsts():
         box = rect(inst.getBBox())
-        if inst.getMaster().getType().startswith("CORE") and bottom <= box.yCenter() <= top:
+        if (inst.getMaster().getType().startswith("CORE") and inst.getMaster().getType() != "CORE_SPACER"
+                and bottom <= box.yCenter() <= top):
             cells += area(block, box)
-    hold = db.findMaster(HOLD_CELL)
-    hold_area = CHANNEL_HOLD_CELLS * microns(block, hold.getWidth()) * microns(block, hold.getHeight())
-    bound = (CHANNEL_FINAL_DENSITY * rows - hold_area) / CHANNEL_GROWTH / rows
+    if ROUTED:
+        # after the tree, repair and routing the channel is held to its final density itself
+        bound = CHANNEL_FINAL_DENSITY
+    else:
+        hold = db.findMaster(HOLD_CELL)
+        hold_area = CHANNEL_HOLD_CELLS * microns(block, hold.getWidth()) * microns(block, hold.getHeight())
+        bound = (CHANNEL_FINAL_DENSITY * rows - hold_area) / CHANNEL_GROWTH / rows
     density = cells / rows if rows else 1.0
     report("bank_channel_density", density <= bound,
            f"{100 * density:.1f}% of {rows / 1e6:.3f} mm2 of rows between y {microns(block, bottom):.2f} and {microns(block, top):.2f} um "
@@ -299,7 +328,7 @@ def check_routing(block, settings):
     for net in block.getNets():
         wire = net.getWire()
         if net.getSigType() in ("SIGNAL", "CLOCK") and wire:
-            layers = {box.getTechLayer().getName() for box in wire.getGeometry() if box.getTechLayer().getType() == "ROUTING"}
+            layers = {name for name, _ in wire_spans(wire)}
             if layers - set(SIGNAL_LAYERS):
                 above.append(net.getName())
     report("signal_wires", not above, f"{len(above)} signal nets routed above Metal5" + (f": {', '.join(above[:5])}" if above else ""))
@@ -358,6 +387,7 @@ def loads(net):
 
 
 CLOCKS = {}
+ROUTED = False
 
 
 def clock_source(net):
@@ -373,7 +403,7 @@ def trace_clock(net):
         name = inst.getMaster().getName()
         if name.startswith("sg13g2_IOPad"):
             return net.getName(), inverted
-        if name.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+        if name.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
             inverted ^= name.startswith("sg13g2_inv_")
             net = inst.findITerm("A").getNet()
         elif "lgcp" in name:
@@ -398,14 +428,14 @@ def check_output_muxes(block, settings):
             continue
         box, cell = rect(pin.getBBox()), rect(mux.getBBox())
         distance = microns(block, max(0, cell.xMin() - box.xMax(), box.xMin() - cell.xMax()) + max(0, cell.yMin() - box.yMax(), box.yMin() - cell.yMax()))
-        if distance > bound or not mux.isFixed():
+        if distance > bound or not (mux.isFixed() or ROUTED):
             far.append(f"{mux.getName()} {distance:.1f} um from {pad.getName()}" + ("" if mux.isFixed() else ", not fixed"))
     masters = {mux.getMaster().getName() for _, _, mux in muxes if mux}
     delays = [inst.getName() for inst in block.getInsts()
               if inst.getName().startswith("u_core.u_dl_tx.u_select_delay.") and inst.getMaster().getName().startswith("sg13g2_dlygate")]
     report("select_delay", bool(delays), f"{len(delays)} delay cells in the downlink data select")
     report("output_muxes", len(muxes) == 18 and not far and len(masters) == 1,
-           f"{len(muxes)} downlink output muxes of {', '.join(sorted(masters))}, fixed within {bound:g} um of their pads"
+           f"{len(muxes)} downlink output muxes of {', '.join(sorted(masters))}, {'' if ROUTED else 'fixed '}within {bound:g} um of their pads"
            + (f"; {'; '.join(far[:4])}" if far else ""))
 
 
@@ -507,6 +537,10 @@ def main():
     odb.read_db(db, database)
     block = db.getChip().getBlock()
     keepout = keepout_box(block, float(settings["KEEPOUT_FRACTION"]))
+    # a routed database is judged as the final layout: fill left out, no placement status asked
+    global ROUTED
+    ROUTED = any(net.getWire() for net in block.getNets() if net.getSigType() in ("SIGNAL", "CLOCK"))
+    print(f"database: {database}, {'routed' if ROUTED else 'not routed'}")
 
     check_utilization(block, settings)
     check_keepout(block, settings, keepout)
