@@ -84,3 +84,12 @@ standard-cell utilization of the core, macros included.
      - 0 router; kit deck: see record
      - 55.0% placed
      - First full pass
+   * - second-pass-route
+     - routed database of make signoff from a clean checkout (sign-off timing, before the ECO)
+     - -5.417 (func, slow)
+     - -656 (609 endpoints)
+     - -0.202 (slow), -0.248 (fast)
+     - 0
+     - 0 router
+     - 57.8% placed
+     - First full pass

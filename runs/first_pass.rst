@@ -135,3 +135,157 @@ slow, -0.191 ns fast. Port registers against their clock's mean arrival
 downlink data muxes' select lags the ``dl_fclk`` mux's select by at
 least 3.378 ns at slow and 1.466 ns at fast, the 18 muxes within 0.360
 and 0.259 ns of each other.
+
+The project's own checks on the first pass's final database:
+
+* Scan shift simulation (``tests/scan/run.sh`` on the routed database,
+  192 s): all eight chains trace from their scan inputs to their outputs
+  and shift a single one and a single zero through in as many cycles as
+  they have flops (1,142, 1,141 x5, 587 and 104; the falling-edge chain
+  103), 0 wrong bits; 7,538 scan flops all seen at both values; the 1,244
+  clear and preset nets never active while shifting. SCAN PASS.
+* Floorplan and scan check (``scripts/check_floorplan.py`` on the routed
+  database, which it now reads as the final layout): 0 failed.
+  Utilization without fill 58.9%, keep-out empty of cells, rows and
+  Metal1 to Metal5 shapes, no signal wire above Metal5, bank channel at
+  50.4% of its rows (at most 70%), the 18 output muxes within 110 um of
+  their pads, all eight chains. Its first run on this database could not
+  run (this OpenROAD's Python has no ``dbWire.getGeometry``) and counted
+  fill as utilization; both were fixed, and the check fails on a copy of
+  the placed database with a Metal3 wire in the keep-out and a TopMetal1
+  signal wire (2 failed).
+* Current density (``scripts/current_density.py``): could not run, since
+  sign-off analysed VSS only (VDD was in two pieces) and there is no VDD
+  current file. Listed as a miss of this pass.
+
+Second pass: ``make signoff`` from a clean checkout
+---------------------------------------------------
+
+A clean clone of the repository, with an empty HOME, ran ``make signoff
+NUM_CORES=8``, restarted with ``NUM_CORES=10`` from global routing on
+(run second-pass). Three of its starts stopped on faults of
+the flow that were then fixed and committed, and the clone was brought to
+each fix with ``git pull`` and ``make signoff`` run again, so that make
+went on from the last stage whose inputs had not changed:
+
+* the resize hook's buffer removal before any parasitics estimate
+  (EST-0104), at placement;
+* gain buffering of every net, which doubled the nets over the upper bank
+  row (663 to 1,244) and left 529 global-route overflow, after which the
+  flow's own incremental route stops (GRT-0116); the gain trees are now
+  kept on the reset nets only, and global routing derates every layer
+  less (0.1 on Metal2 and Metal4, 0.2 on Metal3 and Metal5);
+* ECO fixes found on copies of the first pass's routed database, pulled
+  before the ECO stage: nets with changed pins, and nets on SRAM pins,
+  lose their wires (DRT-1010), and an ECO that fails or runs over an
+  hour leaves a marker and the routed database as it was.
+
+Flow figures of the second pass (its logs):
+
+* Placement: the timing-driven placer's 1,230 buffers on the reset nets
+  replaced by 1,074 gain buffers; utilization 57.8% placed; floorplan and
+  chain check 0 failed.
+* Clock tree and its repair: 182 hold buffers; the flow's estimate after
+  it +0.30 ns setup, 0.00 ns hold (both corners in one session).
+* Global route: 0 overflow after 16 extra iterations (5:38); Metal2
+  24.8%, Metal3 31.3%, Metal4 8.5%, Metal5 11.3% used.
+* Detailed route: 34,397 violations after the first iteration, 16,962,
+  16,374, 412, 74, then 0 after 58 minutes on 10 threads; 94 antenna
+  violations after it, repaired with 222 diodes and a further route.
+* ECO stage (``flow/eco.tcl``) on the routed database: before it, the
+  flow's own timing read -4.326 ns setup and -0.291 ns hold, 975 pins over
+  the 1 ns slew bound and 106 over capacitance; the worst setup path was
+  an ``o21ai_1`` driving 497 fF (7.3 ns slew) into the crossbar's write
+  data, and the reset recovery, the first pass's second class, had +2.245
+  ns. Repair inserted 375 buffers in 514 nets and resized 23 cells for
+  slew, capacitance and fanout, resized 245 cells for setup (-2.606 ns
+  left in the flow's view) and inserted 208 hold buffers (+0.030 ns).
+  3,367 nets then lost their wires for routing again. The incremental
+  global route ended with congestion, and the detailed router's first
+  iteration counted 411,749 violations at 70% and was not converging;
+  the stage was stopped, and the routed database went on unrepaired with
+  the ECO marker (make signoff fails its ``eco`` step on it). First
+  diagnosis: the incremental route of 3,367 nets through a routed
+  database is not what this router does well; the next ECO should be
+  smaller (repair at global route, where the flow skips it now, and hold
+  repair with routed margins before detailed routing), or route all nets
+  again. Tried before on copies of the first pass's routed database: the
+  router first rejected wires whose pins had changed and its own off-grid
+  access to the SRAM pins (DRT-1010, fixed), then counted 125,115
+  violations at 30% of its first iteration.
+
+Sign-off of the second pass's routed database before the ECO (run
+second-pass-route: ``signoff run -D results=<copy of the routed
+database> --only slack,clocks,electrical,grid,power,ir,parasitics,placement,routing``),
+against the first pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - first-pass
+     - second-pass-route
+     - Change
+   * - setup, func at slow (ns, endpoints)
+     - -10.333, 1,501
+     - -5.417, 609
+     - slew bound; worst path now a weak gate on a long net
+   * - recovery (func, shift at slow)
+     - -0.845, -1.797
+     - met
+     - reset trees
+   * - setup, shift at slow
+     - -1.797
+     - +0.027
+     - reset trees
+   * - setup, func at typical
+     - -2.326
+     - -0.796 (the output window only)
+     -
+   * - output setup at slow
+     - -0.967
+     - -5.250
+     - worse; to be read next
+   * - hold at slow, fast
+     - -0.260, -0.166
+     - -0.202, -0.248
+     - no routed hold repair yet
+   * - slew, capacitance pins at slow
+     - 1,107, 297
+     - 353, 98
+     - slew bound
+   * - clock pins over 150 ps at typical
+     - 5 (468.65 ps)
+     - 5 (411.96 ps)
+     -
+   * - grid: VDD in one piece
+     - no (39 pins cut off)
+     - yes
+     - rows stop below the keep-out
+   * - power (mW)
+     - 158.8
+     - 160.5
+     -
+   * - utilization, wire, vias
+     - 58.9%, 4.14 m, 374,284
+     - 61.1%, 5.02 m, 409,582
+     - reset trees and slew repair
+   * - router violations
+     - 0
+     - 0
+     -
+
+In that run the grid's ``pins`` item failed and IR could not count the
+current of 233 cells, because the copy was taken before the flow's finish
+step, which connects the supply pins of fill cells and late antenna
+diodes; they are not counted as misses of the flow. DRC, LVS, antenna,
+the logic checks and the own scripts were not run on the second pass in
+this session: its clone was left running ``make signoff`` (finish, GDS,
+then the full sign-off) when the session ended, and its results are for
+the next session to read.
+
+Peak power from the first pass's workload (``scripts/peak_power.py`` on
+that run's report): 158.77 mW in all, 91.96 mW without the pads (114.95
+mW at 1.25 times), 76.6 mA a rail at 1.2 V (95.8 mA at 1.25 times),
+against the plan's 83 mA and 104 mA. PASS.

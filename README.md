@@ -23,16 +23,17 @@ is frozen (see below).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | setup slack after the tree +0.063 ns (func, mbist), +0.043 ns (shift), placement parasitics | corridor-1 |
-| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | setup +2.81 ns at the slow corner after the tree, propagated clocks | corridor-1 |
-| Receive inputs | 4.5 ns of 10 ns | setup +0.085 ns at the slow corner after the tree; hold -0.203 ns at the fast corner before repair | corridor-1 |
-| Hold, slow and fast corners | no violation | -0.260 ns slow, -0.166 ns fast after routing, before the ECO stage (scan links across the channels, downlink FIFO) | first-pass |
+| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | sign-off after routing: setup -5.417 ns func and mbist, +0.027 ns shift at slow (first pass -10.333 ns); recovery met | second-pass-route |
+| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup -5.250 ns at slow, -0.796 ns at typical (first pass -0.967 ns at slow) | second-pass-route |
+| Receive inputs | 4.5 ns of 10 ns | met after routing: the worst `rx_clk` setup path is an input, +1.452 ns at slow; `rx_clk` hold at least +0.124 ns at fast | second-pass-route |
+| Hold, slow and fast corners | no violation | -0.202 ns slow, -0.248 ns fast after routing, before routed hold repair | second-pass-route |
 | Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | bench `workload`, d082680 |
 | Size | about 31,000 cells | 36,467 logic cells, 47,212 with buffers (128-entry tables) | synth-size, d082680 |
 | Starting utilization | 53%, square die, near pad-limited | 55.0% placed; core 1,754 um, die 2,594 um square with a 100 um ring space for routing; the pads alone need a 1,736 um core | corridor-1, corridor-2 |
 | Routability | no global-route overflow | 0 at global route and 0 router violations after detailed routing (first pass); 0 at global route for the flow with reset trees | first-pass, second-pass |
-| Static IR drop | at most 2% per rail at 1.25 times peak power | not judged in the first pass: VDD was cut in two by the rail under the keep-out | first-pass |
-| DC current density | at most 70% of the LEF limit | not yet run | |
+| Static IR drop | at most 2% per rail at 1.25 times peak power | not judged yet: VDD was cut in two in the first pass (fixed in the second), and the second pass's full sign-off had not run | first-pass |
+| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 158.8 mW with pads, 92.0 mW without; 76.6 mA a rail, 95.8 mA at 1.25 times | first-pass |
+| DC current density | at most 70% of the LEF limit | not judged: no VDD current file in the first pass | first-pass |
 | RTL coverage | 90% of lines and branches | 99.25% lines, 96.09% branches | `signoff --only coverage`, d082680 |
 | Mutants | 85% of 30, 70% of 20 in control | 76.7% (23 of 30, pending), 80% (16 of 20) | `signoff --only mutants`, d082680 |
 
@@ -55,16 +56,24 @@ self-checking bench, whose twelve runs pass on the RTL; the four-state
 Icarus run and the million-cycle ledger run; constraints for `func`,
 `shift` and `mbist`; the flow through placement with eight scan chains
 stitched by location, with the floorplan and chain check and `signoff run
---early` passing; the scan shift simulation through every chain; the clock
-tree with setup met; sign-off's structure, equivalence and gate-level
-simulation (BIST included) on the clock-tree database.
+--early` passing; the scan shift simulation through every chain of the
+routed database; a first full pass to a sealed and filled GDS, on which
+sign-off's lock, design, size, bench, structure, antenna, coverage,
+placement, equivalence, parasitics, corners, macros, gate-level simulation
+(BIST included, on the routed netlist), constrained, exceptions, SDC,
+power, crossings (after a configuration fix) and RTL checks pass, with the
+router's checker, opens and shorts clean.
 
-Open, each listed in `signoff/pending` or in the run records:
-the mutant bar (23 of 30 caught; the seven survivors change nothing at the
-pins or were shown unreachable); hold repair; routing, GDS, DRC, LVS, IR drop
-and current density. The current-density check fails on the placed trial
-database at an assumed activity (SRAM Via4 arrays and the rate-table clock
-gates before a tree), so the grid over the SRAMs needs more cuts.
+Open, each listed in `signoff/pending` with its figure and in
+`runs/first_pass.rst` with its first diagnosis: the mutant bar (23 of 30
+caught; the seven survivors change nothing at the pins or were shown
+unreachable); setup, hold, recovery and output setup; slew and capacitance
+(SRAM pins among them); clock slew on five pins; the supply rail cut under
+the keep-out (grid, LVS opens, IR not analysed); the bond pads' ports on
+TopMetal2 against the Metal5 signal limit (a `tool:` row); the kit deck's
+DRC; current density (no VDD current file in the first pass); and the
+second pass of `make signoff` from a clean checkout, which the record
+describes as far as it ran.
 
 ## Tools
 
