@@ -1,23 +1,7 @@
 #!/usr/bin/env bash
 # runs each CI step, keeps going after a failure, and ends with the count
 set -u
-passed=0
-failed=0
-failed_steps=""
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed"
-    else
-        failed=$((failed + 1))
-        failed_steps="$failed_steps $name"
-        echo "=== $name: FAILED"
-    fi
-}
+source "$(dirname "$0")/steps.sh"
 
 jobs=${NUM_CORES:-8}
 
@@ -30,8 +14,4 @@ step place make place NUM_CORES="$jobs"
 step floorplan-check make floorplan-check NUM_CORES="$jobs"
 step early make early NUM_CORES="$jobs"
 
-if [ -n "$failed_steps" ]; then
-    echo "failed steps:$failed_steps"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+steps_done

@@ -5,23 +5,7 @@
 set -u
 jobs=${NUM_CORES:-8}
 results=build/flow/results/ihp-sg13g2/fdbaq_chip/base
-passed=0
-failed=0
-failed_steps=""
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed"
-    else
-        failed=$((failed + 1))
-        failed_steps="$failed_steps $name"
-        echo "=== $name: FAILED"
-    fi
-}
+source "$(dirname "$0")/steps.sh"
 
 step gds make gds NUM_CORES="$jobs"
 if [ ! -f "$results/6_final.gds" ] || [ ! -f "$results/6_final.odb" ]; then
@@ -46,8 +30,4 @@ step current-density make current-density
 step peak-power make peak-power
 step timing make timing TIMING_DATABASE=6_final.odb NUM_CORES="$jobs"
 
-if [ -n "$failed_steps" ]; then
-    echo "failed steps:$failed_steps"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+steps_done
