@@ -84,7 +84,9 @@ First review
        the kit's SRAM library.
      - hold after the clock tree in the run record "Corridor floorplan,
        scan stitching and clock tree" (-2.1 ns at the slow corner before
-       repair; repair not yet run)
+       repair); after routing the worst hold paths that sign-off reports
+       end on scan links, not SRAM inputs (record "First full pass": -0.26
+       ns at slow); the SRAM inputs' own slacks were not listed
    * - DR-9
      - The bank channel was over-full.
      - medium
@@ -104,7 +106,11 @@ First review
      - low
      - Output muxes in the nearest rows, identical mux cells for data and
        ``dl_fclk``, skew reported and bounded.
-     - skew report after clock-tree synthesis (not yet run)
+     - ``make timing`` on the final database: port registers within
+       0.103 ns of their clock's mean arrival, and the data muxes' select
+       0.36 ns apart at slow and 0.26 ns at fast, at least 3.38 ns and
+       1.47 ns after the ``dl_fclk`` mux's (record "First full pass");
+       the output window itself is open there
 
 Second review
 -------------
