@@ -279,11 +279,19 @@ against the first pass:
 In that run the grid's ``pins`` item failed and IR could not count the
 current of 233 cells, because the copy was taken before the flow's finish
 step, which connects the supply pins of fill cells and late antenna
-diodes; they are not counted as misses of the flow. DRC, LVS, antenna,
-the logic checks and the own scripts were not run on the second pass in
-this session: its clone was left running ``make signoff`` (finish, GDS,
-then the full sign-off) when the session ended, and its results are for
-the next session to read.
+diodes; they are not counted as misses of the flow. The clone's ``make signoff`` went on past the stopped ECO (its ``eco``
+step FAILED on the marker) through the flow's finish, whose own IR
+analysis now passes the connectivity check that stopped the first pass,
+to a sealed and filled GDS (Activ fill: 64,390 squares in 1.868 mm2), and
+had started the full sign-off with ``--record`` when this record was
+written; DRC, LVS, antenna, IR, the logic checks and the own scripts on
+the second pass are for the next session to read from that run.
+
+Layout picture of the second pass's GDS (``runs/second_pass.png``, same
+script and colours):
+
+.. image:: second_pass.png
+   :width: 600
 
 Peak power from the first pass's workload (``scripts/peak_power.py`` on
 that run's report): 158.77 mW in all, 91.96 mW without the pads (114.95

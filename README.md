@@ -7,7 +7,7 @@ samples at one of five rates with a flexible dynamic block-adaptive
 quantizer, and sends the coded blocks as packets over a 16-bit DDR downlink.
 The core runs at 120 MHz with ten SRAMs inside a ring of 75 pads.
 
-<img src="runs/first_pass.png" width="420" alt="routed, sealed and filled chip of the first full pass">
+<img src="runs/second_pass.png" width="420" alt="routed, sealed and filled chip of the second pass">
 
 The design is **not signed off**. The first full pass took the chip
 through routing to a sealed and filled GDS and ran the full sign-off on it
