@@ -281,7 +281,11 @@ current of 233 cells, because the copy was taken before the flow's finish
 step, which connects the supply pins of fill cells and late antenna
 diodes; they are not counted as misses of the flow. The clone's ``make signoff`` went on past the stopped ECO (its ``eco``
 step FAILED on the marker) through the flow's finish, whose own IR
-analysis now passes the connectivity check that stopped the first pass,
+analysis now passes the connectivity check that stopped the first pass
+(its static estimate, with the flow's own power and feed points, not
+sign-off's: worst drop 27.0 mV on VDD, 2.25% of 1.2 V, and 20.5 mV on
+VSS, against sign-off's 1.6% limit at the workload's power, so IR is
+likely a miss of the grid),
 to a sealed and filled GDS (Activ fill: 64,390 squares in 1.868 mm2), and
 had started the full sign-off with ``--record`` when this record was
 written; DRC, LVS, antenna, IR, the logic checks and the own scripts on

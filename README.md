@@ -31,7 +31,7 @@ is frozen (see below).
 | Size | about 31,000 cells | 36,467 logic cells, 47,212 with buffers (128-entry tables) | synth-size, d082680 |
 | Starting utilization | 53%, square die, near pad-limited | 55.0% placed; core 1,754 um, die 2,594 um square with a 100 um ring space for routing; the pads alone need a 1,736 um core | corridor-1, corridor-2 |
 | Routability | no global-route overflow | 0 at global route and 0 router violations after detailed routing (first pass); 0 at global route for the flow with reset trees | first-pass, second-pass |
-| Static IR drop | at most 2% per rail at 1.25 times peak power | not judged yet: VDD was cut in two in the first pass (fixed in the second), and the second pass's full sign-off had not run | first-pass |
+| Static IR drop | at most 2% per rail at 1.25 times peak power | not judged by sign-off yet (VDD cut in two in the first pass, fixed in the second); the flow's own estimate on the second pass is 27.0 mV on VDD (2.25%), above sign-off's 1.6% | second-pass |
 | Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 158.8 mW with pads, 92.0 mW without; 76.6 mA a rail, 95.8 mA at 1.25 times | first-pass |
 | DC current density | at most 70% of the LEF limit | not judged: no VDD current file in the first pass | first-pass |
 | RTL coverage | 90% of lines and branches | 99.25% lines, 96.09% branches | `signoff --only coverage`, d082680 |
