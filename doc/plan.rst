@@ -281,6 +281,15 @@ inputs, and the data muxes' select is delayed by delay cells, so data
 changes after the forwarded edge at every corner. In ``test_mode`` the
 muxes are bypassed and ``dl_data[7:0]`` carries the scan outputs.
 
+The delayed select fans out to 17 muxes on the north and east rows. The
+clock tree builder treats it as a clock net and rooted its tree in the bank
+channel, so the select crossed the upper bank row twice. The flow
+therefore replaces that tree after clock tree synthesis
+(``flow/select_tree.tcl``) by a buffer beside each group of up to four
+neighbouring muxes, a trunk buffer in the north rows, and a chain of three
+buffers above the upper bank row, past the keep-out and down the east
+corridor to the east group.
+
 Resets
 ------
 
@@ -418,12 +427,23 @@ west column, nearest the receive cluster at the south-west corner. Rows
 are cut 40 um around every macro, and macros touching a core edge are flush
 with it.
 
+Macros block Metal1 to Metal4, so a net with pins on both sides of a macro
+row is routed through the column gap, the east corridor or the west side
+of the 256x32 rows, however it is placed. Placement estimates such a net
+as a straight wire over the macros. After global placement the flow
+(``flow/crossings.tcl``) gives every crossing whose passage lies more
+than 150 um off its straight path a buffer at the far mouth of that
+passage, just outside the rows' halo. The buffer drives the pins beyond
+the row, so that repair, the clock tree and timing see the detour. The
+second pass's placement had 571 nets across the upper bank row and 296
+across the lower one.
+
 Power grid
 ----------
 
 The core ring is 10 um wide on TopMetal1 and TopMetal2, joined by
 ``flow/pad_straps.tcl`` to exactly the ten core supply pads. The mesh is
-TopMetal1 vertical straps 5.6 um wide at a 90 um pitch and TopMetal2
+TopMetal1 vertical straps 5.6 um wide at a 60 um pitch and TopMetal2
 horizontal straps 10 um wide at a 180 um pitch. Metal1 follow-pin rails are
 tied to TopMetal1 by via stacks, and over every SRAM horizontal Metal5
 straps 3 um wide at a 40 um pitch cross the macro's Metal4 pins ``VDD!``,
@@ -437,8 +457,11 @@ channel, taken as twice the mean. A Via1 cut of 0.19 um carries 14.4 uA at
 the LEF's 0.4 mA/um2 of cut area, 10.1 uA at 70%. A 5.6 um strap stands
 on 13 Via1 cuts, 131 uA a stack. A rail pitch of 7.56 um then gives each
 stack 0.94 uA for every micron of strap pitch in the bank channel, so the
-pitch may be up to 139 um there; at 90 um a stack carries 85 uA in the bank
-channel and 42 uA elsewhere. Static drop is held by sign-off at 1.6% at the
+pitch may be up to 139 um there. At 1.25 times the workload's own
+current on the second pass's layout, at a 90 um pitch, the worst stack
+carried 390 uA, under clusters of 16x clock buffers in the bank channel, three times
+that bound. The pitch is therefore 60 um, and the clock tree uses 8x
+buffers below its root. Static drop is held by sign-off at 1.6% at the
 workload's power, which is 2% at 1.25 times that power.
 
 Timing budget

@@ -78,9 +78,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# buf_16 throughout drew up to three times the current that a rail's via stack may carry at the
+# leaf buffers and doubled the tree's power for no skew gained; buf_8 below the root gave the same slack
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-	-distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
-export HOLD_SLACK_MARGIN = 0.03
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none \
+	-root_buf sg13g2_buf_16 -buf_list sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8
+# routed hold came out 0.25 ns below the estimate after the tree on scan links across the banks
+export HOLD_SLACK_MARGIN = 0.12
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

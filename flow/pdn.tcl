@@ -7,6 +7,8 @@
 #   Via1 carries 0.4 mA/um2 of cut area, 14.4 uA per 0.19 um cut, 10.1 uA at 70%
 #   the via rule puts 13 cuts under a 5.6 um strap on a 0.44 um rail, 131 uA
 #   so the pitch is at most 139 um; 90 um loads a stack to 85 uA in the bank channel, 42 uA elsewhere
+# 1.25 times the workload's current at the second pass reached 390 uA a stack under the clusters of clock
+# buffers, so the straps stand 60 um apart and the tree uses smaller buffers
 # the TopMetal2 straps and the ring only spread current and are sized for drop, not density
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -24,7 +26,7 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.0 \
   -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.6 -pitch 90.0 -offset 45.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.6 -pitch 60.0 -offset 30.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 180.0 -offset 90.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
