@@ -1,10 +1,5 @@
 import pya
 
-# run as: klayout -n sg13g2 -zz -r flow/gds_fill.py -rd step=STEP -rd input=IN -rd output=OUT
-#   -rd keepout=X0,Y0,X1,Y1 (um)
-# step "markers" draws the no-fill markers that keep the kit's metal fill out of the keep-out;
-# step "active" fills Activ between the cells, which the kit's own Activ fill takes far too
-# long to do on this die
 layout = pya.Layout()
 layout.read(input)
 top = layout.top_cell()
@@ -12,10 +7,12 @@ dbu = layout.dbu
 x0, y0, x1, y1 = (float(value) for value in keepout.split(","))
 keepout_box = pya.Box(int(x0 / dbu), int(y0 / dbu), int(x1 / dbu), int(y1 / dbu))
 
+# no-fill markers over the keep-out
 if step == "markers":
     for number in (8, 10, 30, 50, 67):
         top.shapes(layout.layer(number, 23)).insert(keepout_box)
 
+# Activ and GatPoly fill between the cells, which the kit's own step takes far too long to do
 elif step == "active":
     seal = pya.Region(top.begin_shapes_rec(layout.layer(39, 0)))
     inside = seal.holes()
@@ -28,7 +25,17 @@ elif step == "active":
         name = layout.cell(instance.cell_index).name
         if name != "sealring" and not name.endswith("_FILL_CELL"):
             outlines.insert(instance.bbox())
-    free = inside - outlines.sized(int(1.1 / dbu))
+
+    # The seal ring's Activ, pSD and Cont reach into the hole of its EdgeSeal ring, so its
+    # front-end layers keep the fill out by the widest filler spacing too.
+    front = pya.Region()
+    layers = ((1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21))
+    for instance in top.each_inst():
+        if layout.cell(instance.cell_index).name == "sealring":
+            for number, datatype in layers:
+                shapes = pya.Region(instance.cell.begin_shapes_rec(layout.layer(number, datatype)))
+                front += shapes.transformed(instance.cplx_trans)
+    free = inside - outlines.sized(int(1.1 / dbu)) - front.sized(int(1.5 / dbu))
 
     # 3.4 um squares on a 5 um pitch, as the kit's own Activ fill, drawn in the top cell
     square = int(3.4 / dbu)
@@ -41,6 +48,12 @@ elif step == "active":
     kept = grid.inside(free)
     top.shapes(layout.layer(1, 22)).insert(kept)
     print(f"activ fill: {kept.count()} squares in {free.area() * dbu * dbu / 1e6:.3f} mm2 of free area")
+
+    # GatPoly fill covers each Activ square with 0.35 um to spare, above the 0.18 um end cap
+    # and 0.8 um apart; nothing else fills GatPoly, which the global 15 % needs
+    poly = kept.sized(int(0.35 / dbu)).inside(free)
+    top.shapes(layout.layer(5, 22)).insert(poly)
+    print(f"gatpoly fill: {poly.count()} squares, {poly.area() * dbu * dbu / 1e6:.3f} mm2")
 
 else:
     raise RuntimeError("unknown step " + step)

@@ -49,12 +49,54 @@ proc clear_span {block layer net span across vertical clearance} {
   return $best
 }
 
+# TopVia2 cuts already in the block, the pdngen ring and stripe vias among them
+set cuts {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set shape [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      lassign [$box getViaXY] x y
+      foreach cut [$shape getBoxes] {
+        if {[[$cut getTechLayer] getName] ne "TopVia2"} continue
+        lappend cuts [list [expr {$x + ([$cut xMin] + [$cut xMax]) / 2}] [expr {$y + ([$cut yMin] + [$cut yMax]) / 2}]]
+      }
+    }
+  }
+}
+
+# a cut closer than the TopVia2 spacing to one already there is left out: the pdngen vias
+# where a mesh stripe meets the ring sit off this pitch and would merge with the array
 proc via_array {swire via x0 y0 x1 y1} {
+  upvar 1 cuts cuts
   set pitch [ord::microns_to_dbu 1.96]
   set inset [ord::microns_to_dbu 1.0]
+  set width [ord::microns_to_dbu 0.9]
+  set space [ord::microns_to_dbu 1.06]
+  set reach [expr {$width + $space}]
+  set nearby {}
+  foreach cut $cuts {
+    lassign $cut x y
+    if {$x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
+      lappend nearby $cut
+    }
+  }
   for {set x [expr {$x0 + $inset}]} {$x <= $x1 - $inset} {incr x $pitch} {
     for {set y [expr {$y0 + $inset}]} {$y <= $y1 - $inset} {incr y $pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
+      set clear 1
+      foreach cut $nearby {
+        set gap_x [expr {max(abs($x - [lindex $cut 0]) - $width, 0)}]
+        set gap_y [expr {max(abs($y - [lindex $cut 1]) - $width, 0)}]
+        if {$gap_x * $gap_x + $gap_y * $gap_y < $space * $space} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        lappend nearby [list $x $y]
+        lappend cuts [list $x $y]
+      }
     }
   }
 }
@@ -112,31 +154,41 @@ foreach inst [$block getInsts] {
   if {[lindex $span 1] - [lindex $span 0] < [ord::microns_to_dbu 10.0]} {
     utl::error FLW 911 "no room for a strap from the $name ring to [$inst getName]"
   }
-  lassign $span low high
   lassign $across near far
-  if {$vertical} {
-    set strap [list $low $near $high $far]
-  } else {
-    set strap [list $near $low $far $high]
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $layer {*}$strap STRIPE
 
-  # vias where the strap changes layer: at the ring, and at the VSS bus on the east and west
-  if {$layer ne [$segment getTechLayer]} {
+  # TopMetal wider than 30 um needs slits, so a wide span gets parallel straps of at most
+  # 30 um; the TopMetal2 gap is the 5 um its wide-line spacing asks for on runs over 50 um
+  set widest [ord::microns_to_dbu 30.0]
+  set gap [ord::microns_to_dbu [expr {$layer eq $top2 ? 5.0 : 2.0}]]
+  lassign $span low high
+  set count [expr {($high - $low + $gap + $widest + $gap - 1) / ($widest + $gap)}]
+  set width [expr {($high - $low - ($count - 1) * $gap) / $count / 10 * 10}]
+  set swire [odb::dbSWire_create $net ROUTED]
+  for {set strap 0} {$strap < $count} {incr strap} {
+    set strap_low [expr {$low + $strap * ($width + $gap)}]
+    set strap_high [expr {$strap_low + $width}]
     if {$vertical} {
-      via_array $swire $via $low [$segment yMin] $high [$segment yMax]
+      odb::dbSBox_create $swire $layer $strap_low $near $strap_high $far STRIPE
     } else {
-      via_array $swire $via [$segment xMin] $low [$segment xMax] $high
+      odb::dbSBox_create $swire $layer $near $strap_low $far $strap_high STRIPE
+    }
+
+    # vias where the strap changes layer: at the ring, and at the VSS bus on the east and west
+    if {$layer ne [$segment getTechLayer]} {
+      if {$vertical} {
+        via_array $swire $via $strap_low [$segment yMin] $strap_high [$segment yMax]
+      } else {
+        via_array $swire $via [$segment xMin] $strap_low [$segment xMax] $strap_high
+      }
+    }
+    if {$name eq "VSS" && !$vertical} {
+      set bus [ord::microns_to_dbu 18.0]
+      if {$side eq "east"} {
+        via_array $swire $via [expr {$far - $bus}] $strap_low $far $strap_high
+      } else {
+        via_array $swire $via $near $strap_low [expr {$near + $bus}] $strap_high
+      }
     }
   }
-  if {$name eq "VSS" && !$vertical} {
-    set bus [ord::microns_to_dbu 18.0]
-    if {$side eq "east"} {
-      via_array $swire $via [expr {$far - $bus}] $low $far $high
-    } else {
-      via_array $swire $via $near $low [expr {$near + $bus}] $high
-    }
-  }
-  puts [format "pad strap: %s %s %s, %.1f um wide" [$inst getName] $name [$layer getName] [ord::dbu_to_microns [expr {$high - $low}]]]
+  puts [format "pad strap: %s %s %s, %d of %.2f um" [$inst getName] $name [$layer getName] $count [ord::dbu_to_microns $width]]
 }
