@@ -435,8 +435,11 @@ as a straight wire over the macros. After global placement the flow
 than 150 um off its straight path a buffer at the far mouth of that
 passage, just outside the rows' halo. The buffer drives the pins beyond
 the row, so that repair, the clock tree and timing see the detour. The
-second pass's placement had 571 nets across the upper bank row and 296
-across the lower one.
+passages are the gaps between macros and the ring space beside the core;
+one whose mouth lies in the keep-out is closed, and each takes crossings
+up to half its vertical tracks on Metal2 and Metal4, leaving the rest to
+the router. The second pass's placement had 571 nets across the upper bank
+row and 296 across the lower one.
 
 Power grid
 ----------

@@ -89,10 +89,11 @@ export HOLD_SLACK_MARGIN = 0.12
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# an overflow left by global routing stops the flow's global-route step, which then writes its
-# database as it stands and goes on to the detailed router, so that a run still ends in a GDS;
-# make signoff fails its own overflow step on it (scripts/check_overflow.py)
+# global routing keeps its routes when overflow remains, and the detailed router takes them, so
+# that a run still ends in a GDS; make signoff fails its own overflow step on it
+# (scripts/check_overflow.py). Without -allow_congestion the router has no guides to start from
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect.tcl
 # setup reads pessimistic at global route and repair there is slow at this size; the routed

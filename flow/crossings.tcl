@@ -6,8 +6,10 @@
 # estimates and the repair that follows see the detour.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set core_left [$core xMin]
-set core_right [$core xMax]
+set ::core_left [$core xMin]
+set ::core_right [$core xMax]
+set core_left $::core_left
+set core_right $::core_right
 # buffers stand just outside the rows' halo around the macros
 set ::mouth [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 4.0}]]
 set min_passage [ord::microns_to_dbu 20.0]
@@ -26,24 +28,38 @@ foreach inst [$block getInsts] {
   set key "[$box yMin] [$box yMax]"
   dict lappend rows $key [list [$box xMin] [$box xMax]]
 }
+# the ring space outside the core is a passage too, and each passage takes crossings up to half
+# its vertical tracks on Metal2 and Metal4; the rest are left to the router
+set ring_space [ord::microns_to_dbu [expr {$::env(CORE_RING_SPACE) - 20.0}]]
+set track [ord::microns_to_dbu 0.48]
 set barriers {}
+set index 0
 dict for {key spans} $rows {
   lassign $key bottom top
   set passages {}
-  set start $core_left
-  foreach span [lsort -integer -index 0 $spans] {
+  set start [expr {$core_left - $ring_space}]
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list [expr {$core_right + $ring_space}] 0]]] {
     lassign $span left right
     if {$left - $start >= $min_passage} {
-      lappend passages [list $start $left]
+      set name passage_${index}_[llength $passages]
+      lappend passages [list $start $left $name]
+      set ::room($name) [expr {($left - $start) / $track}]
     }
     set start [expr {max($start, $right)}]
   }
-  if {$core_right - $start >= $min_passage} {
-    lappend passages [list $start $core_right]
-  }
   lappend barriers [list $bottom $top $passages]
+  incr index
   puts [format "crossings: macro row %.2f to %.2f um, passages %s" [ord::dbu_to_microns $bottom] \
-    [ord::dbu_to_microns $top] [lmap passage $passages {format "%.0f-%.0f" {*}[lmap value $passage {ord::dbu_to_microns $value}]}]]
+    [ord::dbu_to_microns $top] [lmap passage $passages {format "%.0f-%.0f" {*}[lmap value [lrange $passage 0 1] {ord::dbu_to_microns $value}]}]]
+}
+
+# a passage with a mouth in the keep-out is closed
+set ::closed {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    set box [$blockage getBBox]
+    lappend ::closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 proc term_point {term} {
@@ -88,20 +104,32 @@ proc crossing {net barrier} {
     return {}
   }
   set far_x [expr {$far_x / [llength $far]}]
+  set y [expr {$driver_above ? $bottom - $::mouth : $top + $::mouth}]
   set best ""
   foreach passage $passages {
-    lassign $passage left right
+    lassign $passage left right name
     set x [expr {min(max(($driver_x + $far_x) / 2, $left + $::mouth), $right - $::mouth)}]
+    set x [expr {min(max($x, $::core_left + $::mouth), $::core_right - $::mouth)}]
+    set open [expr {$::room($name) > 0}]
+    foreach box $::closed {
+      lassign $box box_left box_bottom box_right box_top
+      foreach end [list [expr {$bottom - $::mouth}] [expr {$top + $::mouth}]] {
+        if {$x >= $box_left && $x <= $box_right && $end >= $box_bottom && $end <= $box_top} {
+          set open 0
+        }
+      }
+    }
     set cost [expr {abs($driver_x - $x) + abs($far_x - $x)}]
-    if {$best eq "" || $cost < $best_cost} {
+    if {$open && ($best eq "" || $cost < $best_cost)} {
       set best $x
       set best_cost $cost
+      set best_name $name
     }
   }
-  set y [expr {$driver_above ? $bottom - $::mouth : $top + $::mouth}]
-  if {$best_cost - abs($driver_x - $far_x) < $::detour || $y < $::core_bottom || $y > $::core_top} {
+  if {$best eq "" || $best_cost - abs($driver_x - $far_x) < $::detour || $y < $::core_bottom || $y > $::core_top} {
     return {}
   }
+  incr ::room($best_name) -1
   return [list $far $best $y]
 }
 

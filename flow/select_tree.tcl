@@ -2,7 +2,7 @@
 # below the upper bank row, so that the select crosses that row twice on detoured wires (6.2 ns of
 # slew at the slow corner on the second pass). Its buffers are replaced here by a tree of our own:
 # a leaf buffer beside each group of neighbouring muxes, a trunk along the north rows and a chain
-# that reaches the east group above the upper bank row and down the east corridor.
+# that reaches the east group through the column gap and the bank channel.
 set block [ord::get_db_block]
 set select [$block findNet u_core.u_dl_tx.data_select]
 if {$select eq "NULL"} {
@@ -92,19 +92,14 @@ foreach side [list $north $east] {
   lappend groups $group
 }
 
-# north trunk beside the nearest rows, east chain above bank 1, past the keep-out and down the corridor
+# north trunk beside the nearest rows; the east chain goes down the column gap and along the bank
+# channel, since the slot between the upper bank row and the keep-out is full
 proc box_um {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
 }
 lassign [box_um [[$block findInst u_core.u_xbar.u_bank0.u_macro] getBBox]] - - bank0_right -
 lassign [box_um [[$block findInst u_core.u_xbar.u_bank1.u_macro] getBBox]] bank1_left bank1_bottom bank1_right bank1_top
-set keepout_left $bank1_right
-foreach blockage [$block getBlockages] {
-  lassign [box_um [$blockage getBBox]] left bottom - -
-  if {$bottom > $bank1_top} {
-    set keepout_left [expr {min($keepout_left, $left)}]
-  }
-}
+lassign [box_um [[$block findInst u_core.u_xbar.u_bank3.u_macro] getBBox]] - - - bank3_top
 set north_x 0.0
 foreach entry $north {
   set north_x [expr {$north_x + [lindex $entry 0] / [llength $north]}]
@@ -112,11 +107,15 @@ foreach entry $north {
 set top [ord::dbu_to_microns [$core yMax]]
 set north_trunk [select_buffer sg13g2_buf_8 north_trunk $north_x [expr {$top - 40.0}] $select]
 set chain $select
-set core_right [ord::dbu_to_microns [$core xMax]]
+set gap_x [expr {($bank0_right + $bank1_left) / 2}]
+set corridor_x [expr {($bank1_right + [ord::dbu_to_microns [$core xMax]]) / 2}]
+set channel_y [expr {($bank1_bottom + $bank3_top) / 2}]
+set halo [expr {$::env(MACRO_HALO) + 4.0}]
 foreach {name x y} [list \
-    east_0 [expr {($bank0_right + $bank1_left) / 2}] [expr {$bank1_top + 140.0}] \
-    east_1 [expr {$keepout_left - 40.0}] [expr {$bank1_top + 30.0}] \
-    east_2 [expr {($bank1_right + $core_right) / 2 - 10.0}] [expr {$bank1_bottom + 80.0}]] {
+    east_0 $gap_x [expr {$bank1_top + $halo}] \
+    east_1 $gap_x [expr {$bank1_bottom - $halo}] \
+    east_2 [expr {($gap_x + $corridor_x) / 2}] $channel_y \
+    east_3 $corridor_x $channel_y] {
   set chain [select_buffer sg13g2_buf_8 $name $x $y $chain]
 }
 set index 0
@@ -137,5 +136,5 @@ foreach group $groups {
   }
   incr index
 }
-puts "select tree: [llength $removed] tree builder cells replaced by [expr {$index + 4}] buffers for\
+puts "select tree: [llength $removed] tree builder cells replaced by [expr {$index + 5}] buffers for\
  [llength $muxes] muxes in [llength $groups] groups"
