@@ -1,6 +1,18 @@
 # routing layers and their global-route derating
 source [file dirname [info script]]/route_layers.tcl
 
+# the flow's own incremental global routes after the first take no arguments from the
+# configuration and stop on any overflow, so every call but an incremental start keeps its routes
+if {[info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::flow_global_route {*}$args]
+  }
+}
+
 # the SRAM abstracts carry no antenna areas, so the router cannot see the gates behind their inputs
 # nor the gates that their outputs drive through long wires: each such net gets a diode beside the
 # macro pin or beside the driven gate, placed legally before the first route

@@ -31,9 +31,9 @@ is frozen (see below).
 | Size | about 31,000 cells | 36,467 logic cells, 47,212 with buffers (128-entry tables) | synth-size, d082680 |
 | Starting utilization | 53%, square die, near pad-limited | 55.0% placed; core 1,754 um, die 2,594 um square with a 100 um ring space for routing; the pads alone need a 1,736 um core | corridor-1, corridor-2 |
 | Routability | no global-route overflow | 0 at global route and 0 router violations after detailed routing (first pass); 0 at global route for the flow with reset trees | first-pass, second-pass |
-| Static IR drop | at most 2% per rail at 1.25 times peak power | not judged by sign-off yet (VDD cut in two in the first pass, fixed in the second); the flow's own estimate on the second pass is 27.0 mV on VDD (2.25%), above sign-off's 1.6% | second-pass |
+| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | sign-off on the second pass's GDS: 0.555% (6.66 mV) on VDD, 0.486% on VSS, fed at the supply pads; the flow's own estimate there read 27.0 mV | second-pass (`signoff --only ir`) |
 | Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 158.8 mW with pads, 92.0 mW without; 76.6 mA a rail, 95.8 mA at 1.25 times | first-pass |
-| DC current density | at most 70% of the LEF limit | not judged: no VDD current file in the first pass | first-pass |
+| DC current density | at most 70% of the LEF limit | second pass: up to 2.97 times the bound (VDD, 18 stacks) and 1.92 (VSS) in the via stacks from the rails to TopMetal1, under 16x buffers of the clock and select trees in the bank channel, and 1.21 (VDD) and 1.71 (VSS) in Metal1 at clock buffer pins; straps, rings, pad straps and TopVia1/2 within it | second-pass (`make current-density`) |
 | RTL coverage | 90% of lines and branches | 99.25% lines, 96.09% branches | `signoff --only coverage`, d082680 |
 | Mutants | 85% of 30, 70% of 20 in control | 76.7% (23 of 30, pending), 80% (16 of 20) | `signoff --only mutants`, d082680 |
 
