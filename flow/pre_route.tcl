@@ -2,12 +2,17 @@
 source [file dirname [info script]]/route_layers.tcl
 
 # the flow's own incremental global routes after the first take no arguments from the
-# configuration and stop on any overflow, so every call but an incremental start keeps its routes
+# configuration and stop on any overflow, so every call keeps its routes.
+# Incremental routes, and the reroutes of antenna repair after them, then spend only a few
+# iterations on overflow that the first route already left: the default 50 took over ten minutes a round
 if {[info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {
-    if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+    if {"-allow_congestion" ni $args} {
       lappend args -allow_congestion
+    }
+    if {("-start_incremental" in $args || "-end_incremental" in $args) && "-congestion_iterations" ni $args} {
+      lappend args -congestion_iterations 3
     }
     uplevel 1 [list ::flow_global_route {*}$args]
   }

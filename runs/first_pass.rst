@@ -287,9 +287,24 @@ sign-off's: worst drop 27.0 mV on VDD, 2.25% of 1.2 V, and 20.5 mV on
 VSS, against sign-off's 1.6% limit at the workload's power, so IR is
 likely a miss of the grid),
 to a sealed and filled GDS (Activ fill: 64,390 squares in 1.868 mm2), and
-had started the full sign-off with ``--record`` when this record was
-written; DRC, LVS, antenna, IR, the logic checks and the own scripts on
-the second pass are for the next session to read from that run.
+had started the full sign-off with ``--record``, which was cut off before
+it wrote its report; its DRC, LVS and logic checks were not read.
+
+On that GDS, sign-off's ``ir`` check alone (``signoff run --only ir``)
+read 0.555% (6.66 mV) on VDD and 0.486% (5.83 mV) on VSS, fed at the
+supply pads, against its 1.6% limit: the flow's own estimate above was
+four times too high, and the grid meets the drop limit. The current
+density check on that run's current files (``scripts/current_density.py``)
+failed: the via stacks from the Metal1 rails to the TopMetal1 straps
+carried up to 2.97 times the bound (30 uA a Via1 cut against 10.1 uA, 18
+stacks over it on VDD, 20 on VSS at 1.92), all in the bank channel under
+the 16x buffers of the clock tree and of the tree that the builder made
+for the downlink data select, and Metal1 reached 1.21 (VDD) and 1.71 (VSS)
+times the bound at the supply pins of 16x clock buffers. Straps, rings,
+pad straps, macro pins and TopVia1 and TopVia2 stayed within it (worst
+0.38). The third pass (run record "Third pass: macro-row crossings, the
+data select tree and the supply stacks") follows from these figures and
+from the routed lengths.
 
 Layout picture of the second pass's GDS (``runs/second_pass.png``, same
 script and colours):
