@@ -93,7 +93,11 @@ export MAX_ROUTING_LAYER = Metal5
 # that a run still ends in a GDS; make signoff fails its own overflow step on it
 # (scripts/check_overflow.py). Without -allow_congestion the router has no guides to start from
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# antenna repair after a global route with overflow reroutes its diodes' nets through the whole
+# congestion again (over 12 minutes a round, of up to five); the detailed route's own antenna
+# repair takes those violations instead
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect.tcl
 # setup reads pessimistic at global route and repair there is slow at this size; the routed
