@@ -93,3 +93,21 @@ standard-cell utilization of the core, macros included.
      - 0 router
      - 57.8% placed
      - First full pass
+   * - third-pass
+     - detailed routing, second antenna round (make gds from a clean clone of 9e22368)
+     - -1.19 (flow estimate after the tree)
+     -
+     - +0.10 (flow estimate after the tree)
+     - 18
+     - 0 router before the antenna rounds
+     - 55.4% at global placement
+     - Third pass: macro-row crossings, the data select tree and the supply stacks
+   * - logic
+     - sign-off lock, design, bench, coverage and mutants on the sources (1c6c3b6)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Third pass: macro-row crossings, the data select tree and the supply stacks

@@ -1,0 +1,2 @@
+name,figure,value
+fdbaq_chip,bench_rx_msps,100
