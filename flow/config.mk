@@ -94,10 +94,14 @@ export MAX_ROUTING_LAYER = Metal5
 # (scripts/check_overflow.py). Without -allow_congestion the router has no guides to start from
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-# antenna repair after a global route with overflow reroutes its diodes' nets through the whole
-# congestion again (over 12 minutes a round, of up to five); the detailed route's own antenna
-# repair takes those violations instead
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# antenna repair at global route, one round: a round reroutes its diodes' nets through the
+# congestion that the route left (over 12 minutes a round). Its margin on the kit's ratios
+# (flow/pre_route.tcl) stands for the detailed route's wires, which the global route only
+# estimates. Left to the detailed route alone (third pass), 458 violations took 790 diodes that
+# moved 210 cells, and rerouting round them took 2 h 20 min before a second round of 53
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+# after the detailed route one round at most, for what the estimate missed
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect.tcl
 # setup reads pessimistic at global route and repair there is slow at this size; the routed

@@ -18,6 +18,22 @@ if {[info commands ::flow_global_route] eq ""} {
   }
 }
 
+# antenna repair at global route counts a net as violating from 80% of the kit's ratio on, since the
+# detailed route's wires come out longer than the global route's estimate; its reroutes keep their
+# routes under overflow as the calls above do
+if {[info commands ::flow_repair_antennas] eq ""} {
+  rename ::repair_antennas ::flow_repair_antennas
+  proc ::repair_antennas {args} {
+    if {"-ratio_margin" ni $args} {
+      lappend args -ratio_margin 20
+    }
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::flow_repair_antennas {*}$args]
+  }
+}
+
 # the SRAM abstracts carry no antenna areas, so the router cannot see the gates behind their inputs
 # nor the gates that their outputs drive through long wires: each such net gets a diode beside the
 # macro pin or beside the driven gate, placed legally before the first route
