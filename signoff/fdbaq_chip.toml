@@ -47,6 +47,11 @@ sdc = ["constraints/mbist.sdc"]
 name = ["u_pad_dl_data_*/pad", "u_pad_dl_valid/pad", "u_pad_dl_fclk/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
 reason = "the specification's 10 pF board load exceeds the pads' Liberty capacitance limit (0.7 to 2.6 pF) but lies within their delay tables"
 
+# the kit's main DRC rules on every run, as a release runs them for a design of over 10,000 cells;
+# with the extra rules the sign-off DRC of an earlier pass ran for 8,850 s
+[decks]
+extra_rules = false
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
