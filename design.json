@@ -55,6 +55,7 @@
   "bench": {
     "top": "fdbaq_tb",
     "files": [
+      "tb/sram_fault.sv",
       "tb/fdbaq_tb.sv"
     ],
     "inc": [
@@ -66,16 +67,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=basic",
-      "+test=lines",
+      "+test=lines +faults=6:12",
       "+test=short",
-      "+test=tables",
+      "+test=tables +table_write",
       "+test=control",
       "+test=core_reset",
       "+test=rx_reset",
       "+test=dl_reset",
       "+test=stall",
       "+test=pacing",
-      "+test=bist",
+      "+test=bist +faults=0:5",
       "+test=workload"
     ]
   },

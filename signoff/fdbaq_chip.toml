@@ -79,9 +79,3 @@ reason = "in test mode every asynchronous clear follows rst_n through the bypass
 hold = { test_mode = 0, scan_en = 0 }
 stage = "layout"
 reason = "scan chains are stitched after placement from rx_i0 to dl_data; with test_mode low the pins carry only their functions"
-
-# memory faults and rate-table timing
-[[extra_bench]]
-top = "fdbaq_memory_tb"
-files = ["tb/sram_fault.sv", "tb/fdbaq_memory_tb.sv"]
-plusargs = ["+test=bist_faults", "+test=table_write"]
