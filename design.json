@@ -70,7 +70,7 @@
       "+test=lines +faults=6:12",
       "+test=short",
       "+test=tables +table_write",
-      "+test=control",
+      "+test=control +reset_drop",
       "+test=core_reset",
       "+test=rx_reset",
       "+test=dl_reset",
