@@ -38,8 +38,8 @@ RTL is frozen (see below).
 | Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | sign-off on the second pass's GDS: 0.555% (6.66 mV) on VDD, 0.486% on VSS, fed at the supply pads; the flow's own estimate there read 27.0 mV | second-pass (`signoff --only ir`) |
 | Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 158.8 mW with pads, 92.0 mW without; 76.6 mA a rail, 95.8 mA at 1.25 times | first-pass |
 | DC current density | at most 70% of the LEF limit | second pass: up to 2.97 times the bound (VDD, 18 stacks) and 1.92 (VSS) in the via stacks from the rails to TopMetal1, under 16x buffers of the clock and select trees in the bank channel, and 1.21 (VDD) and 1.71 (VSS) in Metal1 at clock buffer pins; straps, rings, pad straps and TopVia1/2 within it | second-pass (`make current-density`) |
-| RTL coverage | 90% of lines and branches | 99.4% lines, 96.3% branches with the memory bench (the design's own bench alone 99.3% and 96.1%) | logic (`signoff --only coverage`), 1c6c3b6 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) with the memory bench, 80% (16 of 20); the design's own bench alone, which binds at a release, 76.7% (23 of 30) | logic (`signoff --only mutants`), 1c6c3b6 |
+| RTL coverage | 90% of lines and branches | 99.7% lines (1,206 of 1,210), 96.5% branches (494 of 512), the design's own bench | bench-merge (`signoff --only coverage`), cd455a1 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20), the design's own bench, which binds at a release | bench-merge (`signoff --only mutants`), cd455a1 |
 
 The chip is one flat level: there is no hardened block, so sign-off's
 timing is the flat timing of the whole chip and the `levels` check has no
@@ -68,15 +68,17 @@ placement, equivalence, parasitics, corners, macros, gate-level simulation
 power, crossings (after a configuration fix) and RTL checks pass, with the
 router's checker, opens and shorts clean.
 
-The mutant bar is met with the memory bench (`tb/fdbaq_memory_tb.sv`),
-a second top that runs the memory BIST against a fault in each of the ten
-SRAMs and meets the rate choice with table writes. Sign-off counts an extra
-bench only outside a release, so at a release the bar still stands at 23
-of 30 until those runs move into the design's own bench, which has its
-twelve runs. Of the four survivors, three change no output by reading of
-the RTL (a sigma comparator whose only reachable difference the index
-encoding masks, a push into a full packer FIFO, a never-read parity reset)
-and one was not reached (channel 1's ring drop alone).
+The mutant bar is met by the design's own bench, which binds at a
+release. Three of its runs go on after their case files with a chip reset
+and a sequence of their own: the memory BIST against a fault in each of
+the ten SRAMs (`tb/sram_fault.sv`), rate-table writes that meet the rate
+choice, and words right behind a core pipeline reset, which must be
+dropped uncounted. Of the four survivors in the main draw, two change no
+output by reading of the RTL (a sigma comparator whose only reachable
+difference the index encoding masks, a never-read parity reset), and two
+were not reached: channel 1's ring drop alone, and a packer FIFO write in
+a cycle where a push and a pop meet with three entries held, which no
+case file brings about. Control survivors are 96, 105 and 109.
 
 Open, each listed in `signoff/pending` with its figure and in
 `runs/first_pass.rst` with its first diagnosis: setup, hold, recovery and output setup; slew and capacitance
@@ -119,7 +121,7 @@ also needs Debian's `rumur`.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `fdbaq_chip` is the pad ring over `fdbaq_core` |
-| `tb/` | the top-level bench, and the memory bench with its SRAM fault models |
+| `tb/` | the top-level bench and its SRAM fault models |
 | `model/` | reference model (`fdbaq_model.py`) and Murphi models (`murphi/`) |
 | `tests/` | case generator, generated cases, model checks, four-state and ledger runs |
 | `constraints/` | SDC by mode |
