@@ -53,7 +53,8 @@ foreach inst $removed {
 proc select_buffer {master name x y input} {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] u_core.u_dl_tx.select_$name]
-  set output [odb::dbNet_create $block u_core.u_dl_tx.select_$name]
+  # a net that shares its cell's name makes the written netlist unreadable to Yosys
+  set output [odb::dbNet_create $block u_core.u_dl_tx.select_${name}_out]
   [$cell findITerm A] connect $input
   [$cell findITerm X] connect $output
   $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
