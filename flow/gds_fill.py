@@ -37,13 +37,14 @@ elif step == "active":
                 front += shapes.transformed(instance.cplx_trans)
     free = inside - outlines.sized(int(1.1 / dbu)) - front.sized(int(1.5 / dbu))
 
-    # 3.4 um squares on a 5 um pitch, as the kit's own Activ fill, drawn in the top cell
+    # 3.4 um squares on a 5 um pitch, as the kit's own Activ fill, drawn in the top cell. The
+    # pitch counts from the origin, since the seal ring's hole is off the 5 nm drawing grid
     square = int(3.4 / dbu)
     pitch = int(5.0 / dbu)
     area = free.bbox()
     grid = pya.Region()
-    for x in range(area.left, area.right, pitch):
-        for y in range(area.bottom, area.top, pitch):
+    for x in range(-(-area.left // pitch) * pitch, area.right, pitch):
+        for y in range(-(-area.bottom // pitch) * pitch, area.top, pitch):
             grid.insert(pya.Box(x, y, x + square, y + square))
     kept = grid.inside(free)
     top.shapes(layout.layer(1, 22)).insert(kept)

@@ -94,7 +94,7 @@ standard-cell utilization of the core, macros included.
      - 57.8% placed
      - First full pass
    * - third-pass
-     - detailed routing, second antenna round (make gds from a clean clone of 9e22368)
+     - detailed routing, second antenna round, stopped there (make gds from a clean clone of 9e22368)
      - -1.19 (flow estimate after the tree)
      -
      - +0.10 (flow estimate after the tree)
@@ -111,3 +111,30 @@ standard-cell utilization of the core, macros included.
      -
      -
      - Third pass: macro-row crossings, the data select tree and the supply stacks
+   * - bench-merge
+     - sign-off lock, design, bench, coverage and mutants on the sources, memory bench in the design's bench (cd455a1)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Fourth pass: antenna repair at global route
+   * - fourth-pass-a
+     - sealed and filled GDS, full sign-off, routed without the antenna round and with no ECO (abb9935 to e8b9cff)
+     - -4.941 (func, slow)
+     - -438.1 (581 endpoints)
+     - -0.731 (slow), -0.566 (fast)
+     - 18
+     - 0 router; kit deck 3 rules
+     - 60.3% routed
+     - Fourth pass: antenna repair at global route
+   * - fourth-pass-b
+     - sealed and filled GDS, full sign-off, routed with one antenna round and no ECO (abb9935 to e8b9cff)
+     - -4.896 (func, slow)
+     - -426.3 (576 endpoints)
+     - -0.668 (slow), -0.526 (fast)
+     - 18
+     - 0 router; kit deck 3 rules
+     - 60.3% routed
+     - Fourth pass: antenna repair at global route

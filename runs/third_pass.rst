@@ -105,6 +105,9 @@ Where the pass stands
 This record was written while the detailed router was in its second
 antenna round: 5,555 violations after its first iteration, then 1,082,
 942, 665, 503, 411, 339 and 330, at about five minutes an iteration. The
+run was stopped in that round's 17th iteration, at 45 violations, and
+wrote no routed database; the fourth pass (run record "Fourth pass")
+took its clock-tree database on. The
 stages after it (the ECO, the GDS with seal ring and fill, sign-off and
 the project's own checks) have not run on this pass, so this pass has no
 sign-off timing, DRC, LVS, IR or current-density figures yet, and

@@ -7,37 +7,35 @@ samples at one of five rates with a flexible dynamic block-adaptive
 quantizer, and sends the coded blocks as packets over a 16-bit DDR downlink.
 The core runs at 120 MHz with ten SRAMs inside a ring of 75 pads.
 
-<img src="runs/second_pass.png" width="420" alt="routed, sealed and filled chip of the second pass">
+<img src="runs/fourth_pass.png" width="420" alt="routed, sealed and filled chip of the fourth pass">
 
-The design is **not signed off**. The first full pass took the chip
-through routing to a sealed and filled GDS and ran the full sign-off on it
-in every mode at every corner (`runs/first_pass.rst`): setup, hold,
-recovery, slew and capacitance, the downlink output window, a cut supply
-rail under the keep-out and the metal and Activ fill's DRC are the open
-classes. The flow now carries the fixes that pass called for (supply rows,
-reset trees, a slew bound, an ECO stage on the routed database); its run
-from a clean checkout by `make signoff` is recorded with the pass. A third
-pass adds buffers at the macro passages, an own tree for the downlink data
-select and 8x clock buffers (`runs/third_pass.rst`): its detailed route
-was clean before the antenna rounds, and it has no GDS or sign-off yet, so
-the figures below are the second pass's where no other run is named. The
-RTL is frozen (see below).
+The design is **not signed off**. The fourth pass (`runs/fourth_pass.rst`)
+took the chip from the clock tree through antenna repair at global route,
+a clean detailed route and one antenna round to a sealed and filled GDS,
+and ran the full sign-off on it in every mode at all three corners
+(run fourth-pass-b): 22 checks pass, LVS, gate-level simulation with the
+memory BIST, equivalence, IR drop and mutants among them. Setup, hold,
+recovery and output setup, slew and capacitance, clock slew, 12 antenna
+nets and three DRC rules (Metal2 and Metal3 fill coverage in a few
+windows, and fill squares off the drawing grid, since fixed in the flow)
+are open, each in `signoff/pending` with its figure. The ECO stage on the
+routed database was not run on this pass. The RTL is frozen (see below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | sign-off after routing: setup -5.417 ns func and mbist, +0.027 ns shift at slow (first pass -10.333 ns); recovery met | second-pass-route |
-| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup -5.250 ns at slow, -0.796 ns at typical (first pass -0.967 ns at slow) | second-pass-route |
+| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | sign-off after routing, no ECO: setup -4.896 ns func and mbist at slow, -0.119 ns at typical; recovery -0.924 ns in shift at slow (second pass -5.417 ns) | fourth-pass-b |
+| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup -0.020 ns at slow, 5 of 19 outputs (second pass -5.250 ns) | fourth-pass-b |
 | Receive inputs | 4.5 ns of 10 ns | met after routing: the worst `rx_clk` setup path is an input, +1.452 ns at slow; `rx_clk` hold at least +0.124 ns at fast | second-pass-route |
-| Hold, slow and fast corners | no violation | -0.202 ns slow, -0.248 ns fast after routing, before routed hold repair | second-pass-route |
+| Hold, slow and fast corners | no violation | -0.668 ns slow, -0.526 ns fast after routing, before routed hold repair | fourth-pass-b |
 | Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | bench `workload`, d082680 |
 | Size | about 31,000 cells | 36,467 logic cells, 47,212 with buffers (128-entry tables) | synth-size, d082680 |
 | Starting utilization | 53%, square die, near pad-limited | 55.0% placed; core 1,754 um, die 2,594 um square with a 100 um ring space for routing; the pads alone need a 1,736 um core | corridor-1, corridor-2 |
-| Routability | no global-route overflow | 0 at global route and 0 router violations after detailed routing (first pass); 0 at global route for the flow with reset trees (second pass); 18 gcells at the keep-out's corner, and 0 router violations before the antenna rounds (third pass) | first-pass, second-pass, third-pass |
-| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | sign-off on the second pass's GDS: 0.555% (6.66 mV) on VDD, 0.486% on VSS, fed at the supply pads; the flow's own estimate there read 27.0 mV | second-pass (`signoff --only ir`) |
-| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 158.8 mW with pads, 92.0 mW without; 76.6 mA a rail, 95.8 mA at 1.25 times | first-pass |
-| DC current density | at most 70% of the LEF limit | second pass: up to 2.97 times the bound (VDD, 18 stacks) and 1.92 (VSS) in the via stacks from the rails to TopMetal1, under 16x buffers of the clock and select trees in the bank channel, and 1.21 (VDD) and 1.71 (VSS) in Metal1 at clock buffer pins; straps, rings, pad straps and TopVia1/2 within it | second-pass (`make current-density`) |
+| Routability | no global-route overflow | 18 gcells at the keep-out's corner at global route, and 0 router violations after detailed routing and its antenna round (fourth pass); 0 overflow in the first and second passes | first-pass, second-pass, fourth-pass-b |
+| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | sign-off on the fourth pass's GDS: 0.42% (5.03 mV) on VDD, 0.36% (4.35 mV) on VSS, fed at the supply pads | fourth-pass-b |
+| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 143.52 mW with pads, 76.71 mW without; 63.9 mA a rail, 79.9 mA at 1.25 times | fourth-pass-b (`make peak-power`) |
+| DC current density | at most 70% of the LEF limit | up to 1.754 times the bound (VDD, 13 rail-to-strap via stacks) and 1.264 (VSS), and 1.146 and 1.103 in Metal1 at cell pins; straps, rings, pads and TopVia1/2 within it (second pass 2.97 and 1.92) | fourth-pass-b (`make current-density`) |
 | RTL coverage | 90% of lines and branches | 99.7% lines (1,206 of 1,210), 96.5% branches (494 of 512), the design's own bench | bench-merge (`signoff --only coverage`), cd455a1 |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20), the design's own bench, which binds at a release | bench-merge (`signoff --only mutants`), cd455a1 |
 
@@ -81,13 +79,15 @@ a cycle where a push and a pop meet with three entries held, which no
 case file brings about. Control survivors are 96, 105 and 109.
 
 Open, each listed in `signoff/pending` with its figure and in
-`runs/first_pass.rst` with its first diagnosis: setup, hold, recovery and output setup; slew and capacitance
-(SRAM pins among them); clock slew on five pins; the supply rail cut under
-the keep-out (grid, LVS opens, IR not analysed); the bond pads' ports on
-TopMetal2 against the Metal5 signal limit (a `tool:` row); the kit deck's
-DRC; current density (no VDD current file in the first pass); and the
-second pass of `make signoff` from a clean checkout, which the record
-describes as far as it ran.
+`runs/fourth_pass.rst` with its first diagnosis: setup, hold, recovery and
+output setup; slew and capacitance (SRAM pins among them); clock slew on
+14 pins of a rate table; 12 antenna nets on the reset trees; the kit
+deck's Metal2 and Metal3 fill coverage in 8 windows and the fill squares
+off the 5 nm grid (the flow's fill now counts them from the origin, and a
+DRC run on that fill is recorded with the pass); the bond pads' ports on
+TopMetal2 against the Metal5 signal limit (a `tool:` row); and the
+project's own checks that fail: the ECO marker, global-route overflow,
+utilization of the routed database and current density.
 
 ## Tools
 
