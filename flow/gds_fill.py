@@ -5,7 +5,7 @@ layout.read(input)
 top = layout.top_cell()
 dbu = layout.dbu
 x0, y0, x1, y1 = (float(value) for value in keepout.split(","))
-keepout_box = pya.Box(int(x0 / dbu), int(y0 / dbu), int(x1 / dbu), int(y1 / dbu))
+keepout_box = pya.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu))
 
 # no-fill markers over the keep-out
 if step == "markers":
@@ -35,12 +35,12 @@ elif step == "active":
             for number, datatype in layers:
                 shapes = pya.Region(instance.cell.begin_shapes_rec(layout.layer(number, datatype)))
                 front += shapes.transformed(instance.cplx_trans)
-    free = inside - outlines.sized(int(1.1 / dbu)) - front.sized(int(1.5 / dbu))
+    free = inside - outlines.sized(round(1.1 / dbu)) - front.sized(round(1.5 / dbu))
 
     # 3.4 um squares on a 5 um pitch, as the kit's own Activ fill, drawn in the top cell. The
-    # pitch counts from the origin, since the seal ring's hole is off the 5 nm drawing grid
-    square = int(3.4 / dbu)
-    pitch = int(5.0 / dbu)
+    # pitch counts from the origin, so that every square lies on the 5 nm drawing grid
+    square = round(3.4 / dbu)
+    pitch = round(5.0 / dbu)
     area = free.bbox()
     grid = pya.Region()
     for x in range(-(-area.left // pitch) * pitch, area.right, pitch):
@@ -52,7 +52,8 @@ elif step == "active":
 
     # GatPoly fill covers each Activ square with 0.35 um to spare, above the 0.18 um end cap
     # and 0.8 um apart; nothing else fills GatPoly, which the global 15 % needs
-    poly = kept.sized(int(0.35 / dbu)).inside(free)
+    # sizes are rounded to database units: int() made 0.35 um into 349 nm, 1 nm off the grid
+    poly = kept.sized(round(0.35 / dbu)).inside(free)
     top.shapes(layout.layer(5, 22)).insert(poly)
     print(f"gatpoly fill: {poly.count()} squares, {poly.area() * dbu * dbu / 1e6:.3f} mm2")
 

@@ -138,3 +138,12 @@ standard-cell utilization of the core, macros included.
      - 0 router; kit deck 3 rules
      - 60.3% routed
      - Fourth pass: antenna repair at global route
+   * - fourth-pass-grid
+     - DRC and LVS of fourth-pass-b's GDS with the fill counted from the origin (e8b9cff and 6cdc455's fill script)
+     -
+     -
+     -
+     -
+     - kit deck 3 rules
+     -
+     - Fourth pass: antenna repair at global route

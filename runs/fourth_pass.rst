@@ -45,11 +45,14 @@ Changes
    * - The select tree's nets take an ``_out`` suffix: a net of the same
        name as its buffer made the written netlist unreadable to Yosys
      - ``flow/select_tree.tcl``
+   * - Fill sizes rounded to database units, and the fill squares counted
+       from the origin (after this pass's GDS, see DRC below)
+     - ``flow/gds_fill.py``
 
 How it was run
 --------------
 
-Run fourth-pass: a clean clone at commit abb9935, whose build folder was
+Runs fourth-pass-a and fourth-pass-b: a clean clone at commit abb9935, whose build folder was
 a copy of the third pass's up to the clock-tree database, ``make route
 NUM_CORES=12`` with ``SKIP_ANTENNA_REPAIR_POST_DRT=1`` given on the
 command line, so that the routed database was written before the
@@ -170,17 +173,22 @@ channel 1's rate table: two crossing buffers, ``sg13g2_buf_2``, drive
 DRC (the kit's main rules): front-end, wells and antenna-free, with three
 rules broken, ``M2Fil.h`` in 7 windows and ``M3Fil.h`` in 1 (Metal2 and
 Metal3 under 25% in 800 um windows beside the banks), and 233,824
-``gatpoly_filler_Offgrid`` markers. The Activ and GatPoly fill squares
-were counted from the corner of the seal ring's hole, which lies off the
-5 nm grid; ``flow/gds_fill.py`` now counts them from the origin. The
-first pass's AFil.c1, GFil.g, Slt.c and TV2 markers are gone. The 883
+``gatpoly_filler_Offgrid`` markers, four at the corners of each GatPoly
+fill square. The first pass's AFil.c1, GFil.g, Slt.c and TV2 markers are
+gone. The 883
 Pad.fR markers where a bond pad meets its I/O cell are noted by sign-off
 and not counted.
 
-Run fourth-pass-grid: the fill step of ``flow/gds_fill.py`` as now
-committed, run again on the same metal-filled GDS, and ``signoff run
---only drc,lvs -D results=<a folder with that GDS and the same
-database>``. It had not finished when this record was committed.
+A first guess took the fill's origin for the cause: the squares were
+counted from the corner of the free area, and the script was changed to
+count them from the die's origin. Run fourth-pass-grid, that fill step
+run again on the same metal-filled GDS and ``signoff run --only drc,lvs
+-D results=<a folder with that GDS and the same database>`` (43
+minutes), still found 238,084 markers, with LVS passing (24 of 24) and
+the same fill coverage misses. Reading the GDS then showed the cause: a
+GatPoly square ran from 2,529.651 to 2,533.749 um, since ``int(0.35 /
+dbu)`` gave 349 database units. The script now rounds every size to
+database units; the fill and DRC have not been run again with it.
 
 Project's own checks
 --------------------
@@ -247,3 +255,9 @@ the crossing buffers need a size that follows their load. The 12
 remaining antenna nets are reset nets at RESET_B pins. The global route's
 overflow at the keep-out corner and the utilization over 60% on the
 routed database are not yet diagnosed.
+
+A ``make signoff NUM_CORES=8`` from a clean clone of commit 6cdc455,
+which has every change above but the rounding in ``flow/gds_fill.py``,
+was started after that commit. Its global route gave the same figures as this pass's (482
+antenna violations, 241 after the jumpers, 388 diodes), and it was in
+detailed routing at the time of this commit.

@@ -17,7 +17,8 @@ and ran the full sign-off on it in every mode at all three corners
 memory BIST, equivalence, IR drop and mutants among them. Setup, hold,
 recovery and output setup, slew and capacitance, clock slew, 12 antenna
 nets and three DRC rules (Metal2 and Metal3 fill coverage in a few
-windows, and fill squares off the drawing grid, since fixed in the flow)
+windows, and GatPoly fill squares 1 nm off the drawing grid, whose cause
+is fixed in the flow but not yet run)
 are open, each in `signoff/pending` with its figure. The ECO stage on the
 routed database was not run on this pass. The RTL is frozen (see below).
 
@@ -82,9 +83,9 @@ Open, each listed in `signoff/pending` with its figure and in
 `runs/fourth_pass.rst` with its first diagnosis: setup, hold, recovery and
 output setup; slew and capacitance (SRAM pins among them); clock slew on
 14 pins of a rate table; 12 antenna nets on the reset trees; the kit
-deck's Metal2 and Metal3 fill coverage in 8 windows and the fill squares
-off the 5 nm grid (the flow's fill now counts them from the origin, and a
-DRC run on that fill is recorded with the pass); the bond pads' ports on
+deck's Metal2 and Metal3 fill coverage in 8 windows and the GatPoly fill
+squares 1 nm off the 5 nm grid (a rounding in the fill script, fixed and
+not yet run); the bond pads' ports on
 TopMetal2 against the Metal5 signal limit (a `tool:` row); and the
 project's own checks that fail: the ECO marker, global-route overflow,
 utilization of the routed database and current density.
