@@ -188,7 +188,12 @@ minutes), still found 238,084 markers, with LVS passing (24 of 24) and
 the same fill coverage misses. Reading the GDS then showed the cause: a
 GatPoly square ran from 2,529.651 to 2,533.749 um, since ``int(0.35 /
 dbu)`` gave 349 database units. The script now rounds every size to
-database units; the fill and DRC have not been run again with it.
+database units. Its fill step, run once more on the same metal-filled
+GDS, drew 61,034 Activ and 59,521 GatPoly squares, and a short KLayout
+reading of their vertices (not committed, and no part of sign-off) found
+none off the 5 nm grid, where the same reading of fourth-pass-grid's GDS
+found all 59,521 GatPoly squares off it. The kit's DRC has not been run
+on the new fill.
 
 Project's own checks
 --------------------

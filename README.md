@@ -18,7 +18,7 @@ memory BIST, equivalence, IR drop and mutants among them. Setup, hold,
 recovery and output setup, slew and capacitance, clock slew, 12 antenna
 nets and three DRC rules (Metal2 and Metal3 fill coverage in a few
 windows, and GatPoly fill squares 1 nm off the drawing grid, whose cause
-is fixed in the flow but not yet run)
+is fixed in the flow but not yet checked by the kit's DRC)
 are open, each in `signoff/pending` with its figure. The ECO stage on the
 routed database was not run on this pass. The RTL is frozen (see below).
 
@@ -85,7 +85,7 @@ output setup; slew and capacitance (SRAM pins among them); clock slew on
 14 pins of a rate table; 12 antenna nets on the reset trees; the kit
 deck's Metal2 and Metal3 fill coverage in 8 windows and the GatPoly fill
 squares 1 nm off the 5 nm grid (a rounding in the fill script, fixed and
-not yet run); the bond pads' ports on
+not yet checked by the kit's DRC); the bond pads' ports on
 TopMetal2 against the Metal5 signal limit (a `tool:` row); and the
 project's own checks that fail: the ECO marker, global-route overflow,
 utilization of the routed database and current density.
