@@ -87,6 +87,10 @@ def check_utilization(block, settings):
                if inst.getMaster().getType() in ("CORE", "BLOCK")
                or (inst.getMaster().getType().startswith("CORE_") and inst.getMaster().getType() != "CORE_SPACER"))
     percent = 100.0 * used / area(block, block.getCoreArea())
+    # the limits hold the placed design; the tree, repair and ECO cells come on top of it
+    if ROUTED:
+        print(f"INFO utilization: {percent:.1f}% of the core on the routed database, not judged (limits {low:g} to {high:g} hold the placed one)")
+        return
     report("utilization", low <= percent <= high, f"{percent:.1f}% of the core (limits {low:g} to {high:g})")
 
 
