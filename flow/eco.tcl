@@ -12,14 +12,10 @@ source $::env(FASTROUTE_TCL)
 source [file dirname [info script]]/route_layers.tcl
 set block [ord::get_db_block]
 
-# one extraction serves both corners: the flow carries one set of rules
-proc extract {} {
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# one extraction serves both corners, since the flow carries one set of rules. It was made in a
+# session of its own (flow/eco_extract.tcl)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 proc summary {stage} {
@@ -31,7 +27,6 @@ proc summary {stage} {
   report_checks -path_delay max -fields {slew cap fanout} -digits 3
 }
 
-extract
 summary "before"
 
 # the downlink select line and the output registers' clock delay cells keep their place; fill and
@@ -41,6 +36,26 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   } else {
     $inst setDoNotTouch 0
+  }
+}
+# the crossing buffers stand in the passages through the macro rows, and the clock trees keep
+# their buffers. A repair buffer placed away from a crossing buffer turned its passage into a
+# detour over the SRAMs, and the router then left 4,229 markers after five iterations, against
+# 1,784 with these nets kept. Pin swapping breaks on such a net (ODB-0372), so repair swaps no pins
+foreach inst [$block getInsts] {
+  if {[string match crossing_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
   }
 }
 remove_fillers
@@ -62,8 +77,8 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -skip_pin_swap -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -skip_pin_swap -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # only new and resized cells move in legalization: the others are locked around it
 set locked {}
 foreach inst [$block getInsts] {
@@ -101,34 +116,39 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# and every net on an SRAM pin: those pins lie off the routing grid, and the router cannot read
-# back its own off-grid access to them (DRT-1010, non-orthogonal wire)
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 puts "eco: [dict size $touched] nets to route again"
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 # the incremental route takes the changed nets only; it may leave congestion for the detailed
 # router to resolve rather than search without end
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+# rerouted long nets can break the antenna rules again: one round of diodes and a further route
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] > 0} {
+  if {[repair_antennas -ratio_margin 10]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-extract
-summary "after"
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# the figures after repair, from an extraction that comes after the database is written
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+summary "after"
 puts "eco: done"

@@ -39,8 +39,12 @@ eco: route
 $(ECO_ODB): $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco.failed
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_eco.odb
-	timeout $(ECO_TIMEOUT) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
-	if grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_4_eco.log; then \
+	rm -f $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_4_eco.log
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null; \
+	if grep -q "^eco extraction: done" $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_4_eco_extract.log; then \
+	  timeout $(ECO_TIMEOUT) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
+	fi; \
+	if grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_4_eco.log 2> /dev/null; then \
 	  cp $@ $(FLOW_RESULTS)/5_route.odb; \
 	else \
 	  echo "ECO failed: the routed database goes on unrepaired"; \
