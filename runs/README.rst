@@ -147,3 +147,30 @@ standard-cell utilization of the core, macros included.
      - kit deck 3 rules
      -
      - Fourth pass: antenna repair at global route
+   * - fifth-pass
+     - ``make signoff`` from a clean checkout to a sealed and filled GDS, full sign-off and own checks; ECO failed (0ce5b8a)
+     - -4.207 (func, slow)
+     - -382.3 (547 endpoints)
+     - -0.670 (slow), -0.528 (fast)
+     - 18
+     - 0 router; kit deck 2 rules
+     - 57.5% placed, 60.3% routed
+     - Fifth pass: make signoff from a clean checkout
+   * - eco-2
+     - ECO with its own extraction on fourth-pass-b's routed database; reroute stopped at the 10th iteration (4,007 markers)
+     - -1.007 (flow's view)
+     -
+     - +0.120 (flow's view)
+     -
+     - 4,007 router
+     -
+     - Fifth pass: make signoff from a clean checkout
+   * - eco-3
+     - eco-2 with crossing and clock nets kept from repair; reroute stopped at the 9th iteration (1,687 markers)
+     - -1.244 (flow's view)
+     -
+     - +0.120 (flow's view)
+     -
+     - 1,687 router
+     -
+     - Fifth pass: make signoff from a clean checkout

@@ -5,12 +5,12 @@ fdbaq_chip,core_area_um2,3.06961e+06
 fdbaq_chip,die_area_um2,6.72884e+06
 fdbaq_chip,excepted_endpoints,17704
 fdbaq_chip,exceptions,26
-fdbaq_chip,hold_slack_ns,-0.668125
+fdbaq_chip,hold_slack_ns,-0.670181
 fdbaq_chip,max_delays_ns,8.333
 fdbaq_chip,multicycles,7
 fdbaq_chip,period_ns,8.333
-fdbaq_chip,power_mw,143.521
-fdbaq_chip,setup_slack_ns,-4.89625
+fdbaq_chip,power_mw,143.482
+fdbaq_chip,setup_slack_ns,-4.20717
 fdbaq_chip,synth_cells,47154
 fdbaq_chip,timed_endpoints,71271
-fdbaq_chip,wire_length_um,5.54157e+06
+fdbaq_chip,wire_length_um,5.4884e+06
