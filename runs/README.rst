@@ -174,3 +174,12 @@ standard-cell utilization of the core, macros included.
      - 1,687 router
      -
      - Fifth pass: make signoff from a clean checkout
+   * - eco-7
+     - ``flow/eco.tcl`` as committed on fourth-pass-b's routed database; reroute stopped after 12 iterations (1,588 markers)
+     - -1.244 (flow's view)
+     -
+     - +0.120 (flow's view)
+     -
+     - 1,588 router
+     -
+     - Fifth pass: make signoff from a clean checkout

@@ -15,7 +15,9 @@ Run fifth-pass: a clean clone of commit 0ce5b8a, its ``build`` a link to an
 empty folder, ``make signoff NUM_CORES=10`` (21:45 to about 01:55, 4 hours
 10 minutes). Nothing was restarted or copied in. The sign-off ran as
 ``signoff run signoff/fdbaq_chip.toml --out build/signoff/full -j 10
---record``, and its figures are in ``runs/signoff.csv``.
+--record``, and its figures are in ``runs/signoff.csv``. The ECO and
+floorplan-check changes that this pass led to came after it, and have not
+yet run inside a full ``make signoff``.
 
 Flow figures
 ------------
@@ -56,8 +58,9 @@ stage extracts parasitics in the same session before it routes, and
 extraction puts every net's wire in order. The router cannot read back
 some of the reordered pin accesses (off-grid SRAM pins, and this mux),
 which is why the second pass's ECO had to strip every net on an SRAM pin.
-Five runs on a copy of the fourth pass's routed database (run
-fourth-pass-b, after its antenna round), at 5 threads each:
+Seven runs on a copy of the fourth pass's routed database (run
+fourth-pass-b, after its antenna round), at 5 threads each (eco-6 and
+eco-7 at 10):
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +97,22 @@ fourth-pass-b, after its antenna round), at 5 threads each:
        had no effect; stopped, and not kept
    * - eco-5
      - eco-3 with hold repair only
-     - 178 hold buffers (+0.120 ns in the flow's view), 2,742 nets to
-       route again; see the end of this section
+     - 178 hold buffers (+0.120 ns in the flow's view), yet 2,742 nets to
+       route again, a count not yet explained. Violations 11,954, then
+       3,848; stopped
+   * - eco-6
+     - eco-3 with every placed cell locked through repair
+     - the same repair figures and the same 2,109 nets as eco-3, so
+       repair's own legalization had moved no neighbour; stopped, and not
+       kept
+   * - eco-7
+     - ``flow/eco.tcl`` as committed (eco-3's changes), 10 threads
+     - the same counts as eco-3 iteration for iteration, then 1,662,
+       1,640 and 1,588 after 12 iterations (about half an hour of
+       routing); after the 11th, 1,526 of 1,640 markers were on Metal4. Stopped as not
+       converging
 
-At eco-3's 6th iteration, 1,658 of the router's 1,737 markers lay inside
+After eco-3's 7th iteration, 1,658 of the router's 1,737 markers lay inside
 the SRAM outlines, 1,576 of them Metal4 shorts to the SRAMs' own upright
 Metal4 supply pins. Sorted by the net on the other side of each short, 1,076
 markers were on 36 nets that repair had buffered (new ``buf_1``), 527 on 19
@@ -110,8 +125,10 @@ local.
 eco-3's changes (extraction apart, SRAM nets kept, crossing and clock
 nets kept, no pin swap, one antenna round and a routed-design check
 before the database is written) are in ``flow/eco.tcl``. Its router does
-not converge yet, so the next ``make signoff`` is expected to reach the
-ECO's one-hour limit and go on with the marker.
+not converge (eco-7), so the next ``make signoff`` is expected to reach
+the ECO's one-hour limit and go on with the marker. The next attempt
+should keep repair off the nets that cross the macro rows, or give the
+rerouted nets Metal5 over the SRAMs.
 
 Sign-off
 --------

@@ -89,7 +89,7 @@ stands in for); and the project's own checks that fail: the ECO marker,
 global-route overflow and current density. The ECO stage now extracts
 its parasitics in a session of its own, which cured the router's stop on
 reordered wires, but its reroute of the repaired nets still ends in
-Metal4 shorts over the SRAMs (runs eco-2 and eco-3).
+Metal4 shorts over the SRAMs (runs eco-2 to eco-7).
 
 ## Tools
 
