@@ -44,15 +44,16 @@ export DONT_BUFFER_PORTS = 1
 export PAD_MAP = $(FLOW_SCRIPTS)/pad_map.txt
 export PAD_PITCH = 80
 export SUPPLY_PAD_GAP = 10
-export CORE_RING_SPACE = 100
+export CORE_RING_SPACE = 35
 export CORE_UTIL_TARGET = 53
 export CORE_UTIL_LIMITS = 48 60
 export KEEPOUT_FRACTION = 0.05
 export MACRO_HALO = 40
-export BANK_CHANNEL = 250
-export BANK_COLUMN_GAP = 100
-export EAST_CORRIDOR_ROWS = 40
-export BUFFER_CHANNEL = 200
+export BANK_CHANNEL = 230
+export EAST_CORRIDOR = 80
+export BUFFER_CHANNEL = 160
+export BUFFER_COLUMN_Y = 200
+export SRAM_REGISTER_ROWS = 10
 export IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler400
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/die_size.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
@@ -66,7 +67,7 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pad_straps.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/output_muxes.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_place.tcl
 export SCAN_CHAINS = $(FLOW_SCRIPTS)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize.tcl
@@ -104,9 +105,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect.tcl
-# setup reads pessimistic at global route and repair there is slow at this size; the routed
-# database is repaired from extracted parasitics by the ECO stage instead
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_REPORT_METRICS = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/connect.tcl

@@ -32,27 +32,15 @@ summary "before"
 # the downlink select line and the output registers' clock delay cells keep their place; fill and
 # the routed nets that repair leaves alone keep their wires
 foreach inst [$block getInsts] {
-  if {[string match u_core.u_dl_tx.u_select_delay* [$inst getName]] || [string match u_core.u_dl_tx.u_clock_delay_* [$inst getName]]} {
+  if {[string match u_core.u_dl_tx.u_select_delay* [$inst getName]] || [string match u_core.u_dl_tx.u_clock_delay_* [$inst getName]]
+      || [string match u_core.u_dl_tx.east_select_delay_* [$inst getName]]} {
     $inst setDoNotTouch 1
   } else {
     $inst setDoNotTouch 0
   }
 }
-# the crossing buffers stand in the passages through the macro rows, and the clock trees keep
-# their buffers. A repair buffer placed away from a crossing buffer turned its passage into a
-# detour over the SRAMs, and the router then left 4,229 markers after five iterations, against
-# 1,784 with these nets kept. Pin swapping breaks on such a net (ODB-0372), so repair swaps no pins
-foreach inst [$block getInsts] {
-  if {[string match crossing_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        $net setDoNotTouch 1
-      }
-    }
-  }
-}
+# the clock trees keep their buffers. Pin swapping broke on a kept net (ODB-0372), so repair
+# swaps no pins
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     $net setDoNotTouch 1

@@ -1,5 +1,6 @@
-# SRAM pins all lie on one edge, so each pair of macro rows faces a logic channel: the lower
-# row MX with its pins up, the upper row R0 with its pins down
+# SRAM pins all lie on one edge, so the macros stand in facing pairs: the lower macro MX with its
+# pins up, the upper one R0 with its pins down, and each pair's channel opens sideways onto the
+# logic that it serves. No macro row spans the standard-cell region
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set x0 [ord::dbu_to_microns [$core xMin]]
@@ -32,48 +33,48 @@ proc place_at {inst x y orient} {
     [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
 }
 
+proc on_grid {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
 # keep-out corner, on the row grid
 set keepout [expr {sqrt($::env(KEEPOUT_FRACTION)) * ($x1 - $x0)}]
 set keepout_y [expr {$y0 + floor(($y1 - $y0 - $keepout) / $row) * $row}]
 
-# output banks: two rows of two under the keep-out, flush with the west core edge
+# output banks: one column flush with the south core edge, below the keep-out, two pairs back to
+# back. The east corridor beside it holds the east pads' output muxes and the clock entry
 set bank [[macro_named {u_xbar.u_bank0.u_macro$}] getMaster]
 set bank_width [ord::dbu_to_microns [$bank getWidth]]
 set bank_height [ord::dbu_to_microns [$bank getHeight]]
-# the top row ends 20 um under the keep-out, so that its halo and the north band share the rest
-set top_y [expr {$y0 + floor(($keepout_y - 20.0 - $bank_height - $y0) / $row) * $row}]
-set bottom_y [expr {$top_y - $::env(BANK_CHANNEL) - $bank_height}]
-
-# the east column stands off the core edge: the downlink output muxes of the pads wrapped onto
-# the east edge sit in the corridor of rows that this leaves, and their nets go down it
-set east_x [expr {$x0 + ceil(($bank_width + $::env(BANK_COLUMN_GAP)) / $site) * $site}]
-set corridor [expr {$x1 - $east_x - $bank_width}]
-if {$corridor < $::env(MACRO_HALO) + $::env(EAST_CORRIDOR_ROWS)} {
-  utl::error FLW 902 [format "the east corridor is %.2f um, too narrow for %s um of rows" $corridor $::env(EAST_CORRIDOR_ROWS)]
+set bank_x [expr {$x0 + floor(($x1 - $x0 - $::env(EAST_CORRIDOR) - $bank_width) / $site) * $site}]
+set channel [on_grid $::env(BANK_CHANNEL) $row]
+set pair [on_grid [expr {2 * $bank_height + $channel}] $row]
+set column_top [expr {$y0 + 2 * $pair}]
+if {$column_top + $::env(MACRO_HALO) > $keepout_y} {
+  utl::error FLW 902 [format "the bank column ends at %.2f um, inside the keep-out's halo at %.2f um" $column_top $keepout_y]
 }
-puts [format "macro: bank columns %.2f um apart, east corridor %.2f um" [expr {$east_x - $x0 - $bank_width}] $corridor]
-place_at [macro_named {u_xbar.u_bank0.u_macro$}] $x0 $top_y R0
-place_at [macro_named {u_xbar.u_bank1.u_macro$}] $east_x $top_y R0
-place_at [macro_named {u_xbar.u_bank2.u_macro$}] $x0 $bottom_y MX
-place_at [macro_named {u_xbar.u_bank3.u_macro$}] $east_x $bottom_y MX
+puts [format "macro: bank column x %.2f, channels %.2f um, east corridor %.2f um, %.2f um below the keep-out" \
+  $bank_x $channel [expr {$x1 - $bank_x - $bank_width}] [expr {$keepout_y - $column_top}]]
+set bank_y $y0
+foreach {lower upper} {u_bank0 u_bank1 u_bank2 u_bank3} {
+  place_at [macro_named "u_xbar.$lower.u_macro\$"] $bank_x $bank_y MX
+  place_at [macro_named "u_xbar.$upper.u_macro\$"] $bank_x [expr {$bank_y + $pair - $bank_height}] R0
+  set bank_y [expr {$bank_y + $pair}]
+}
 
-# block buffers and map banks: two rows of three on the south edge, flush with the east core
-# edge, block buffers at the west end nearest the receive cluster
+# block buffers and map banks: a column of three pairs flush with the west core edge, channel 0's
+# lowest, starting BUFFER_COLUMN_Y above the south edge so that the receive cluster keeps the
+# corner between the south and west receive pads
 set buffer [[macro_named {u_chan0.u_bbuf.u_ram.u_macro$}] getMaster]
-set buffer_width [ord::dbu_to_microns [$buffer getWidth]]
 set buffer_height [ord::dbu_to_microns [$buffer getHeight]]
-# neighbours stand 21 sites apart, inside their halos
-set spacing 10.08
-set upper_y [expr {$y0 + ceil(($buffer_height + $::env(BUFFER_CHANNEL)) / $row) * $row}]
-set west_x [expr {$x0 + floor(($x1 - $x0 - 3 * $buffer_width - 2 * $spacing) / $site) * $site}]
-set column 0
+set buffer_pair [on_grid [expr {2 * $buffer_height + $::env(BUFFER_CHANNEL)}] $row]
+set buffer_y [expr {$y0 + [on_grid $::env(BUFFER_COLUMN_Y) $row]}]
 foreach {lower upper} {
-  {u_chan0.u_bbuf.u_ram.u_macro$} {u_chan1.u_bbuf.u_ram.u_macro$}
-  {u_chan0.u_alloc.u_map0.u_macro$} {u_chan1.u_alloc.u_map0.u_macro$}
+  {u_chan0.u_bbuf.u_ram.u_macro$} {u_chan0.u_alloc.u_map0.u_macro$}
   {u_chan0.u_alloc.u_map1.u_macro$} {u_chan1.u_alloc.u_map1.u_macro$}
+  {u_chan1.u_alloc.u_map0.u_macro$} {u_chan1.u_bbuf.u_ram.u_macro$}
 } {
-  set x [expr {$west_x + $column * ($buffer_width + $spacing)}]
-  place_at [macro_named $lower] $x $y0 MX
-  place_at [macro_named $upper] $x $upper_y R0
-  incr column
+  place_at [macro_named $lower] $x0 $buffer_y MX
+  place_at [macro_named $upper] $x0 [expr {$buffer_y + $buffer_pair - $buffer_height}] R0
+  set buffer_y [expr {$buffer_y + $buffer_pair}]
 }

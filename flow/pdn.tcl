@@ -1,14 +1,10 @@
 # strap sizes come from the Via1 cuts under each TopMetal1 strap, which limit the current a
 # via stack can pass down to the Metal1 rails:
-#   peak 100 mW at 1.2 V is 83 mA a rail, 104 mA at 1.25 times
-#   all of it drawn through the rails of the 1.67 mm2 of rows is 0.062 uA/um2, and twice that,
-#   0.125 uA/um2, in the bank channel
-#   a VDD rail feeds two rows, 7.56 um, so a stack feeds 0.94 uA per um of strap pitch there
 #   Via1 carries 0.4 mA/um2 of cut area, 14.4 uA per 0.19 um cut, 10.1 uA at 70%
 #   the via rule puts 13 cuts under a 5.6 um strap on a 0.44 um rail, 131 uA
-#   so the pitch is at most 139 um; 90 um loads a stack to 85 uA in the bank channel, 42 uA elsewhere
-# 1.25 times the workload's current at the second pass reached 390 uA a stack under the clusters of clock
-# buffers, so the straps stand 60 um apart and the tree uses smaller buffers
+#   a stack's current grows with the strap pitch; at a 60 um pitch the fifth pass's hottest stack
+#   carried 1.748 times that at 1.25 times the workload's power, so the pitch is at most 34 um
+# the straps stand 30 um apart; their stacks then take 19% of the Metal2 and Metal4 tracks
 # the TopMetal2 straps and the ring only spread current and are sized for drop, not density
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -26,7 +22,7 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.0 \
   -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.6 -pitch 60.0 -offset 30.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.6 -pitch 30.0 -offset 15.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 180.0 -offset 90.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -34,6 +34,7 @@ foreach flop [lmap inst [$block getInsts] {expr {[string match u_core.u_dl_tx.ri
 
 estimate_parasitics -placement
 
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -53,4 +53,3 @@ if {[llength $others] > 0} {
 puts "resize: [llength $placed] placer buffers on the reset nets replaced by\
  [llength [reset_buffers $block gain* 1]] gain buffers; [llength $others] gain buffers elsewhere removed"
 
-source [file dirname [info script]]/crossings.tcl

@@ -1,4 +1,4 @@
-# rows stop 40 um short of every macro, and none enter the keep-out or the column gaps
+# rows stop 40 um short of every macro, and none enter the keep-out
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set x0 [ord::dbu_to_microns [$core xMin]]
@@ -39,37 +39,19 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 puts [format "keep-out: x from %.2f, y from %.2f, %.1f%% of the core" [ord::dbu_to_microns $keepout_x] \
   [ord::dbu_to_microns $keepout_y] [expr {100.0 * ([$core xMax] - $keepout_x) * ([$core yMax] - $keepout_y) / [$core dx] / [$core dy]}]]
 
-# column gaps between macros of one row carry buses only
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend macros [$inst getBBox]
-  }
-}
-foreach left $macros {
-  set nearest ""
-  foreach right $macros {
-    set gap [expr {[$right xMin] - [$left xMax]}]
-    if {[$left yMin] == [$right yMin] && $gap > 0 && ($nearest eq "" || $gap < [$nearest xMin] - [$left xMax])} {
-      set nearest $right
-    }
-  }
-  if {$nearest ne ""} {
-    odb::dbBlockage_create $block [$left xMax] [$left yMin] [$nearest xMin] [$left yMax]
-  }
-}
-
-# bank channel: only the banks' own registers, their hold cells and collars belong here. A
-# partial blockage hides a third of it from global placement, which then fills its rows to about
-# 40% instead of the 60% it packs elsewhere; the detailed placer cannot legalize around a partial
-# blockage, so it is removed before that step
+# bank channels: only the banks' own registers, their hold cells and collars belong here. The
+# registers fixed at the pins take about a third of a channel's rows, and with two thirds of the
+# channel open to global placement the rows were 56% and 60% full (run cand-a), above the
+# channel's bound; a partial blockage of 60% keeps the rest of the logic at the channels' mouths.
+# The detailed placer cannot legalize around a partial blockage, so it is removed before that step
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
     lappend banks [$inst getBBox]
   }
 }
-set lower [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $banks] 0]
-set upper [lindex [lsort -command {apply {{a b} {expr {[$b yMin] - [$a yMin]}}}} $banks] 0]
-set channel [odb::dbBlockage_create $block [$core xMin] [$lower yMax] [$core xMax] [$upper yMin]]
-$channel setMaxDensity 66.7
+set banks [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $banks]
+foreach {lower upper} $banks {
+  set channel [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+  $channel setMaxDensity 40.0
+}

@@ -1,8 +1,7 @@
 # The tree builder takes the downlink data select for a clock net and drives its muxes from a root
 # below the upper bank row, so that the select crosses that row twice on detoured wires (6.2 ns of
 # slew at the slow corner on the second pass). Its buffers are replaced here by a tree of our own:
-# a leaf buffer beside each group of neighbouring muxes, a trunk along the north rows and a chain
-# that reaches the east group through the column gap and the bank channel.
+# a leaf buffer beside each group of neighbouring muxes and a trunk along the north rows.
 set block [ord::get_db_block]
 set select [$block findNet u_core.u_dl_tx.data_select]
 if {$select eq "NULL"} {
@@ -93,32 +92,77 @@ foreach side [list $north $east] {
   lappend groups $group
 }
 
-# north trunk beside the nearest rows; the east chain goes down the column gap and along the bank
-# channel, since the slot between the upper bank row and the keep-out is full
+# north trunk beside the nearest rows
 proc box_um {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
 }
-lassign [box_um [[$block findInst u_core.u_xbar.u_bank0.u_macro] getBBox]] - - bank0_right -
-lassign [box_um [[$block findInst u_core.u_xbar.u_bank1.u_macro] getBBox]] bank1_left bank1_bottom bank1_right bank1_top
-lassign [box_um [[$block findInst u_core.u_xbar.u_bank3.u_macro] getBBox]] - - - bank3_top
 set north_x 0.0
 foreach entry $north {
   set north_x [expr {$north_x + [lindex $entry 0] / [llength $north]}]
 }
-set top [ord::dbu_to_microns [$core yMax]]
-set north_trunk [select_buffer sg13g2_buf_8 north_trunk $north_x [expr {$top - 40.0}] $select]
-set chain $select
-set gap_x [expr {($bank0_right + $bank1_left) / 2}]
-set corridor_x [expr {($bank1_right + [ord::dbu_to_microns [$core xMax]]) / 2}]
-set channel_y [expr {($bank1_bottom + $bank3_top) / 2}]
-set halo [expr {$::env(MACRO_HALO) + 4.0}]
-foreach {name x y} [list \
-    east_0 $gap_x [expr {$bank1_top + $halo}] \
-    east_1 $gap_x [expr {$bank1_bottom - $halo}] \
-    east_2 [expr {($gap_x + $corridor_x) / 2}] $channel_y \
-    east_3 $corridor_x $channel_y] {
-  set chain [select_buffer sg13g2_buf_8 $name $x $y $chain]
+lassign [box_um $core] core_left core_bottom core_right core_top
+set north_trunk [select_buffer sg13g2_buf_8 north_trunk $north_x [expr {$core_top - 40.0}] $select]
+
+# The east group lies about 1.9 mm of route from the common delay line, so a chain of buffers to
+# it lagged the north group by up to 0.5 ns at the slow corner. It gets a delay line and select
+# gate of its own instead, copied from the common ones and fed from the dl_clk leaf that clocks
+# its own output registers, so that its lag differs from the north group's by tree skew only
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
 }
+set gate [driver_of $select]
+set delayed [[$gate findITerm A_N] getNet]
+set stages {}
+set stage [driver_of $delayed]
+while {$stage ne "" && [string match sg13g2_dlygate* [[$stage getMaster] getName]]} {
+  set stages [linsert $stages 0 [$stage getMaster]]
+  set stage [driver_of [[$stage findITerm A] getNet]]
+}
+set east_y 0.0
+set east_low ""
+foreach entry $east {
+  set east_y [expr {$east_y + [lindex $entry 0] / [llength $east]}]
+  set mux [[lindex $entry 1] getInst]
+  foreach term [[[$mux findITerm A0] getNet] getITerms] {
+    if {[$term isOutputSignal] && $east_low eq ""} {
+      set east_low [$term getInst]
+    }
+  }
+}
+if {[llength $stages] == 0 || $east_low eq "" || [[$east_low findITerm CLK] getNet] eq "NULL"} {
+  utl::error FLW 934 "no select delay line or east output register to copy the east select from"
+}
+set gate_x [expr {$core_right - 20.0}]
+set chain [[$east_low findITerm CLK] getNet]
+set index 0
+foreach master $stages {
+  set cell [odb::dbInst_create $block $master u_core.u_dl_tx.east_select_delay_$index]
+  set output [odb::dbNet_create $block u_core.u_dl_tx.east_select_tap_$index]
+  [$cell findITerm A] connect $chain
+  [$cell findITerm X] connect $output
+  $cell setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu [expr {$east_y + 10.0 * $index}]]
+  $cell setPlacementStatus PLACED
+  set chain $output
+  incr index
+}
+set east_gate [odb::dbInst_create $block [$gate getMaster] u_core.u_dl_tx.east_select_gate]
+set east_select [odb::dbNet_create $block u_core.u_dl_tx.east_select]
+foreach term [$gate getITerms] {
+  if {[$term isInputSignal] && [$term getNet] ne $delayed} {
+    [$east_gate findITerm [[$term getMTerm] getName]] connect [$term getNet]
+  }
+}
+[$east_gate findITerm A_N] connect $chain
+[$east_gate findITerm Y] connect $east_select
+$east_gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu [expr {$east_y + 10.0 * $index}]]
+$east_gate setPlacementStatus PLACED
+set chain $east_select
+
 set index 0
 foreach group $groups {
   set x 0.0
@@ -137,5 +181,5 @@ foreach group $groups {
   }
   incr index
 }
-puts "select tree: [llength $removed] tree builder cells replaced by [expr {$index + 5}] buffers for\
- [llength $muxes] muxes in [llength $groups] groups"
+puts "select tree: [llength $removed] tree builder cells replaced by [expr {$index + 1}] buffers for\
+ [llength $muxes] muxes in [llength $groups] groups; the east group has its own [llength $stages]-stage delay line"

@@ -8,13 +8,11 @@ import odb
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 SUPPLY_PADS = {"sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"}
-CHANNELS = {
-    "RM_IHPSG13_1P_512x64_c2_bm_bist": "BANK_CHANNEL",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist": "BUFFER_CHANNEL",
-}
+BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+BUFFER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 SETTINGS = [
     "PAD_MAP", "SUPPLY_PAD_GAP", "CORE_UTIL_LIMITS", "KEEPOUT_FRACTION", "MACRO_HALO",
-    "BANK_CHANNEL", "BANK_COLUMN_GAP", "EAST_CORRIDOR_ROWS", "BUFFER_CHANNEL", "CORE_RING_SPACE",
+    "BANK_CHANNEL", "EAST_CORRIDOR", "BUFFER_CHANNEL", "BUFFER_COLUMN_Y", "CORE_RING_SPACE",
     "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS",
 ]
 
@@ -25,6 +23,18 @@ CHANNEL_FINAL_DENSITY = 0.70
 CHANNEL_GROWTH = 1.10
 CHANNEL_HOLD_CELLS = 2200
 HOLD_CELL = "sg13g2_dlygate4sd3_1"
+
+# a net that crosses a macro group detours through the passages at the group's ends; crossings may
+# take a quarter of the passages' tracks on the two layers that run across the group, since the
+# passages' own cells and the nets that run along them need the rest
+CROSSING_SHARE = 0.25
+TRACK_PITCH = 0.48
+
+# SRAM output wires are held to the length at which the pin's load reaches its Liberty limit
+# (0.064 pF at every corner), with the platform's signal wire capacitance and two flop D pins
+SRAM_OUTPUT_LIMIT = 0.064
+WIRE_CAPACITANCE = 1.73072e-4
+REGISTER_LOADS = 2 * 0.0025946
 
 # flops of one clock by which its chains may differ
 CHAIN_SPREAD = 4
@@ -242,44 +252,43 @@ def check_macros(block, settings, keepout):
                f"{inst.getOrient()} at ({microns(block, box.xMin()):.2f}, {microns(block, box.yMin()):.2f}), pins {pin_edge(block, inst)}"
                + (f"; {', '.join(problems)}" if problems else ""))
 
-    for master, setting in CHANNELS.items():
-        group = [inst for inst in macros if inst.getMaster().getName() == master]
-        rows = sorted({rect(inst.getBBox()).yMin() for inst in group})
-        if len(rows) != 2:
-            report(f"channel {master}", False, f"{len(rows)} rows of macros, planned two")
-            continue
-        lower = [inst for inst in group if rect(inst.getBBox()).yMin() == rows[0]]
-        upper = [inst for inst in group if rect(inst.getBBox()).yMin() == rows[1]]
-        wrong = [inst.getName() for inst in lower if pin_edge(block, inst) != "up"]
-        wrong += [inst.getName() for inst in upper if pin_edge(block, inst) != "down"]
-        height = microns(block, upper[0].getBBox().yMin() - lower[0].getBBox().yMax())
+    # facing pairs, lower one pins up, upper one pins down, pairs stacked in one column
+    for master, setting, name in ((BANK, "BANK_CHANNEL", "bank_column"), (BUFFER, "BUFFER_CHANNEL", "buffer_column")):
+        column = sorted((rect(inst.getBBox()) for inst in macros if inst.getMaster().getName() == master), key=lambda box: box.yMin())
+        by_box = {(box.xMin(), box.yMin()): inst for inst in macros for box in [rect(inst.getBBox())]}
+        problems = []
+        if len({box.xMin() for box in column}) != 1 or len(column) % 2:
+            problems.append(f"{len(column)} macros not in one column of pairs")
+        channels = []
+        for index in range(0, len(column) - 1, 2):
+            lower, upper = column[index], column[index + 1]
+            if pin_edge(block, by_box[(lower.xMin(), lower.yMin())]) != "up" or pin_edge(block, by_box[(upper.xMin(), upper.yMin())]) != "down":
+                problems.append(f"pair {index // 2} does not face its channel")
+            channels.append(microns(block, upper.yMin() - lower.yMax()))
+            if index + 2 < len(column) and column[index + 2].yMin() != upper.yMax():
+                problems.append(f"pairs {index // 2} and {index // 2 + 1} are not back to back")
         planned = float(settings[setting])
-        report(f"channel {master}", not wrong and abs(height - planned) < 4.0,
-               f"{len(lower)} below with pins up, {len(upper)} above with pins down, {height:.2f} um apart (planned {planned:g})"
-               + (f"; pins away from the channel: {', '.join(wrong)}" if wrong else ""))
+        problems += [f"channel of {height:.2f} um" for height in channels if abs(height - planned) > 4.0]
+        if column:
+            left = microns(block, column[0].xMin() - core.xMin())
+            right = microns(block, core.xMax() - column[0].xMax())
+            bottom = microns(block, column[0].yMin() - core.yMin())
+        if master == BANK and column and (abs(right - float(settings["EAST_CORRIDOR"])) > 1.0 or bottom != 0.0):
+            problems.append(f"column {right:.2f} um from the east core edge and {bottom:.2f} um above the south one")
+        if master == BUFFER and column and (left != 0.0 or abs(bottom - float(settings["BUFFER_COLUMN_Y"])) > 4.0):
+            problems.append(f"column {left:.2f} um from the west core edge and {bottom:.2f} um above the south one")
+        report(name, not problems, f"{len(channels)} facing pairs with channels of "
+               + ", ".join(f"{height:.2f}" for height in channels) + f" um (planned {planned:g})"
+               + (f"; {'; '.join(problems)}" if problems else ""))
 
-    buffers = [inst for inst in macros if ".u_bbuf." in inst.getName() or "/u_bbuf/" in inst.getName()]
-    others = [inst for inst in macros if inst.getMaster().getName() == buffers[0].getMaster().getName() and inst not in buffers] if buffers else []
-    westmost = buffers and others and max(rect(inst.getBBox()).xMin() for inst in buffers) < min(rect(inst.getBBox()).xMin() for inst in others)
-    report("block_buffers_west", bool(westmost), "block buffers are the column nearest the receive cluster" if westmost else "block buffers are not the west column")
-
-    banks = [rect(inst.getBBox()) for inst in macros if inst.getMaster().getName() == "RM_IHPSG13_1P_512x64_c2_bm_bist"]
-    west = [box for box in banks if box.xMin() == min(b.xMin() for b in banks)]
-    east = [box for box in banks if box.xMin() == max(b.xMin() for b in banks)]
-    if len(west) == 2 and len(east) == 2:
-        gap = microns(block, min(box.xMin() for box in east) - max(box.xMax() for box in west))
-        corridor = microns(block, core.xMax() - max(box.xMax() for box in east))
-        planned = float(settings["BANK_COLUMN_GAP"])
-        report("bank_columns", west[0].xMin() == core.xMin() and abs(gap - planned) < 1.0,
-               f"west column {microns(block, west[0].xMin() - core.xMin()):.2f} um from the core edge, columns {gap:.2f} um apart (planned {planned:g})")
-        spans = [odb.Rect(box.xMax(), box.yMin(), core.xMax(), box.yMax()) for box in east]
+    banks = [rect(inst.getBBox()) for inst in macros if inst.getMaster().getName() == BANK]
+    if banks:
+        corridor = odb.Rect(max(box.xMax() for box in banks), min(box.yMin() for box in banks), core.xMax(), max(box.yMax() for box in banks))
         widths = [microns(block, row.getBBox().xMax() - row.getBBox().xMin()) for row in block.getRows()
-                  if any(overlaps(rect(row.getBBox()), span) for span in spans)]
-        needed = float(settings["EAST_CORRIDOR_ROWS"])
+                  if overlaps(rect(row.getBBox()), corridor) and row.getBBox().xMin() >= corridor.xMin()]
+        needed = float(settings["EAST_CORRIDOR"]) - float(settings["MACRO_HALO"]) - 1.0
         report("east_corridor", bool(widths) and min(widths) >= needed,
-               f"{corridor:.2f} um east of the banks, {len(widths)} rows at least {min(widths, default=0):.2f} um wide (at least {needed:g})")
-    else:
-        report("bank_columns", False, f"{len(west)} banks in the west column and {len(east)} in the east, planned two each")
+               f"{microns(block, corridor.dx()):.2f} um east of the banks, {len(widths)} rows at least {min(widths, default=0):.2f} um wide (at least {needed:g})")
 
     halo = int(float(settings["MACRO_HALO"]) * block.getDbUnitsPerMicron())
     crowded = []
@@ -296,31 +305,141 @@ def check_macros(block, settings, keepout):
 
 
 def check_bank_channel(block, db):
-    banks = [rect(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().getName() == "RM_IHPSG13_1P_512x64_c2_bm_bist"]
-    bottom = max(box.yMax() for box in banks if box.yMin() == min(b.yMin() for b in banks))
-    top = min(box.yMin() for box in banks if box.yMin() == max(b.yMin() for b in banks))
-    rows = 0.0
-    for row in block.getRows():
-        box = rect(row.getBBox())
-        if bottom <= box.yMin() and box.yMax() <= top:
-            rows += area(block, box)
-    cells = 0.0
+    banks = sorted((rect(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().getName() == BANK), key=lambda box: box.yMin())
+    for index in range(0, len(banks) - 1, 2):
+        channel = odb.Rect(banks[index].xMin(), banks[index].yMax(), banks[index].xMax(), banks[index + 1].yMin())
+        rows = 0.0
+        for row in block.getRows():
+            box = rect(row.getBBox())
+            if channel.yMin() <= box.yMin() and box.yMax() <= channel.yMax():
+                rows += microns(block, min(box.xMax(), channel.xMax()) - max(box.xMin(), channel.xMin())) * microns(block, box.dy())
+        cells = 0.0
+        for inst in block.getInsts():
+            box = rect(inst.getBBox())
+            if (inst.getMaster().getType().startswith("CORE") and inst.getMaster().getType() != "CORE_SPACER"
+                    and channel.xMin() <= box.xCenter() <= channel.xMax() and channel.yMin() <= box.yCenter() <= channel.yMax()):
+                cells += area(block, box)
+        if ROUTED:
+            # after the tree, repair and routing the channel is held to its final density itself
+            bound = CHANNEL_FINAL_DENSITY
+        else:
+            # each channel takes half of the planned SRAM hold cells
+            hold = db.findMaster(HOLD_CELL)
+            hold_area = CHANNEL_HOLD_CELLS / 2 * microns(block, hold.getWidth()) * microns(block, hold.getHeight())
+            bound = (CHANNEL_FINAL_DENSITY * rows - hold_area) / CHANNEL_GROWTH / rows if rows else 0.0
+        density = cells / rows if rows else 1.0
+        report(f"bank_channel_{index // 2}_density", rows > 0 and density <= bound,
+               f"{100 * density:.1f}% of {rows / 1e6:.3f} mm2 of rows between y {microns(block, channel.yMin()):.2f} and {microns(block, channel.yMax()):.2f} um "
+               f"(at most {100 * bound:.1f}%)")
+
+
+def macro_groups(block, halo):
+    """macros whose halos touch, as one box each"""
+    groups = []
     for inst in block.getInsts():
+        if inst.getMaster().getType() != "BLOCK":
+            continue
         box = rect(inst.getBBox())
-        if (inst.getMaster().getType().startswith("CORE") and inst.getMaster().getType() != "CORE_SPACER"
-                and bottom <= box.yCenter() <= top):
-            cells += area(block, box)
-    if ROUTED:
-        # after the tree, repair and routing the channel is held to its final density itself
-        bound = CHANNEL_FINAL_DENSITY
-    else:
-        hold = db.findMaster(HOLD_CELL)
-        hold_area = CHANNEL_HOLD_CELLS * microns(block, hold.getWidth()) * microns(block, hold.getHeight())
-        bound = (CHANNEL_FINAL_DENSITY * rows - hold_area) / CHANNEL_GROWTH / rows
-    density = cells / rows if rows else 1.0
-    report("bank_channel_density", density <= bound,
-           f"{100 * density:.1f}% of {rows / 1e6:.3f} mm2 of rows between y {microns(block, bottom):.2f} and {microns(block, top):.2f} um "
-           f"(at most {100 * bound:.1f}%)")
+        merged = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        for group in list(groups):
+            grown = odb.Rect(group.xMin() - 2 * halo, group.yMin() - 2 * halo, group.xMax() + 2 * halo, group.yMax() + 2 * halo)
+            if overlaps(grown, merged):
+                merged = odb.Rect(min(merged.xMin(), group.xMin()), min(merged.yMin(), group.yMin()),
+                                  max(merged.xMax(), group.xMax()), max(merged.yMax(), group.yMax()))
+                groups.remove(group)
+        groups.append(merged)
+    return groups
+
+
+def check_crossings(block, settings):
+    """nets with cell or pad pins on both sides of a macro group, across its short side"""
+    core = block.getCoreArea()
+    halo = int(float(settings["MACRO_HALO"]) * block.getDbUnitsPerMicron())
+    groups = macro_groups(block, halo)
+    pins = []
+    for net in block.getNets():
+        if net.getSigType() not in ("SIGNAL",):
+            continue
+        points = []
+        for term in net.getITerms():
+            if term.getInst().getMaster().getType() == "BLOCK":
+                continue
+            box = rect(term.getBBox()) if term.getInst().isPlaced() else None
+            if box is not None:
+                points.append((box.xCenter(), box.yCenter()))
+        if len(points) > 1:
+            pins.append((net.getName(), points))
+    worst = []
+    for group in groups:
+        across_x = group.dx() > group.dy()
+        crossing = 0
+        for name, points in pins:
+            if across_x:
+                inside = [y for x, y in points if group.xMin() <= x <= group.xMax()]
+                if inside and min(inside) < group.yMin() and max(inside) > group.yMax():
+                    crossing += 1
+            else:
+                inside = [x for x, y in points if group.yMin() <= y <= group.yMax()]
+                if inside and min(inside) < group.xMin() and max(inside) > group.xMax():
+                    crossing += 1
+        # passages at the two ends: up to the core edge or the next group, less the halos
+        ends = 0
+        for side in (0, 1):
+            if across_x:
+                limit = core.xMin() if side == 0 else core.xMax()
+                for other in groups:
+                    if other is not group and other.yMin() < group.yMax() and group.yMin() < other.yMax():
+                        if side == 0 and other.xMax() <= group.xMin():
+                            limit = max(limit, other.xMax() + halo)
+                        if side == 1 and other.xMin() >= group.xMax():
+                            limit = min(limit, other.xMin() - halo)
+                width = group.xMin() - halo - limit if side == 0 else limit - group.xMax() - halo
+            else:
+                limit = core.yMin() if side == 0 else core.yMax()
+                for other in groups:
+                    if other is not group and other.xMin() < group.xMax() and group.xMin() < other.xMax():
+                        if side == 0 and other.yMax() <= group.yMin():
+                            limit = max(limit, other.yMax() + halo)
+                        if side == 1 and other.yMin() >= group.yMax():
+                            limit = min(limit, other.yMin() - halo)
+                width = group.yMin() - halo - limit if side == 0 else limit - group.yMax() - halo
+            ends += max(0, microns(block, width))
+        # capped at the group's own length, beyond which a detour is no shorter than going round
+        length = microns(block, group.dx() if across_x else group.dy())
+        bound = int(CROSSING_SHARE * 2 * min(ends, length) / TRACK_PITCH)
+        where = f"({microns(block, group.xMin()):.0f}, {microns(block, group.yMin()):.0f}) to ({microns(block, group.xMax()):.0f}, {microns(block, group.yMax()):.0f})"
+        print(f"INFO crossings: group {where}, {'rows' if across_x else 'column'}, {crossing} nets across, passages {ends:.1f} um, at most {bound}")
+        if crossing > bound:
+            worst.append(f"{crossing} across the group at {where} (at most {bound})")
+    report("macro_crossings", bool(groups) and not worst, f"{len(groups)} macro groups" + (f"; {'; '.join(worst)}" if worst else ", every group within its passages' tracks"))
+
+
+def check_sram_wires(block):
+    """the longest wire from an SRAM data pin to its registers"""
+    bound = (SRAM_OUTPUT_LIMIT - REGISTER_LOADS) / WIRE_CAPACITANCE
+    longest = {"output": (0.0, ""), "input": (0.0, "")}
+    over = []
+    for macro in block.getInsts():
+        if macro.getMaster().getType() != "BLOCK":
+            continue
+        for term in macro.getITerms():
+            net = term.getNet()
+            if net is None or net.getSigType() != "SIGNAL" or term.getMTerm().getName().endswith("CLK"):
+                continue
+            boxes = [rect(other.getBBox()) for other in net.getITerms() if other.getInst().isPlaced()]
+            if len(boxes) < 2:
+                continue
+            length = microns(block, max(b.xCenter() for b in boxes) - min(b.xCenter() for b in boxes)
+                             + max(b.yCenter() for b in boxes) - min(b.yCenter() for b in boxes))
+            kind = "output" if term.isOutputSignal() else "input"
+            name = f"{macro.getName()}/{term.getMTerm().getName()}"
+            if length > longest[kind][0]:
+                longest[kind] = (length, name)
+            if kind == "output" and length > bound:
+                over.append(name)
+    report("sram_output_wires", not over,
+           f"longest SRAM output net {longest['output'][0]:.1f} um ({longest['output'][1]}), at most {bound:.0f} um for {1000 * SRAM_OUTPUT_LIMIT:g} fF; "
+           f"longest input net {longest['input'][0]:.1f} um ({longest['input'][1]})" + (f"; {len(over)} over: {', '.join(over[:4])}" if over else ""))
 
 
 def check_routing(block, settings):
@@ -551,6 +670,8 @@ def main():
     check_pads(block, settings, keepout)
     check_macros(block, settings, keepout)
     check_bank_channel(block, db)
+    check_crossings(block, settings)
+    check_sram_wires(block)
     check_routing(block, settings)
     check_supplies(block)
     check_output_muxes(block, settings)

@@ -23,6 +23,7 @@ step eco test ! -e "$results/5_4_eco.failed"
 step signoff signoff run signoff/fdbaq_chip.toml --out build/signoff/full -j "$jobs" --record
 step picture "${PYTHON_EXE:-python3}" scripts/layout_picture.py "$results/6_final.gds" build/layout.png
 step overflow python3 scripts/check_overflow.py build/flow/logs/ihp-sg13g2/fdbaq_chip/base/5_1_grt.log
+step placement-picture openroad -exit -no_splash -python scripts/placement_picture.py "$results/3_place.odb" build/placement.png
 step floorplan-placed openroad -exit -no_splash -python scripts/check_floorplan.py "$results/3_place.odb" flow/config.mk
 step floorplan-final openroad -exit -no_splash -python scripts/check_floorplan.py "$results/6_final.odb" flow/config.mk
 step scan-sim bash tests/scan/run.sh "$results/6_final.odb" build/scan/final

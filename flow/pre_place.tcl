@@ -1,0 +1,2 @@
+source [file dirname [info script]]/output_muxes.tcl
+source [file dirname [info script]]/sram_registers.tcl
