@@ -106,7 +106,7 @@ set north_trunk [select_buffer sg13g2_buf_8 north_trunk $north_x [expr {$core_to
 # The east group lies about 1.9 mm of route from the common delay line, so a chain of buffers to
 # it lagged the north group by up to 0.5 ns at the slow corner. It gets a delay line and select
 # gate of its own instead, copied from the common ones and fed from the dl_clk leaf that clocks
-# its own output registers, so that its lag differs from the north group's by tree skew only
+# its own rising-edge output registers, so that its lag differs from the north group's by tree skew only
 proc driver_of {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -123,22 +123,24 @@ while {$stage ne "" && [string match sg13g2_dlygate* [[$stage getMaster] getName
   set stages [linsert $stages 0 [$stage getMaster]]
   set stage [driver_of [[$stage findITerm A] getNet]]
 }
+# the rising-edge output registers sit on dl_clk itself; the falling-edge ones on its inverse
 set east_y 0.0
-set east_low ""
+set east_register ""
 foreach entry $east {
   set east_y [expr {$east_y + [lindex $entry 0] / [llength $east]}]
-  set mux [[lindex $entry 1] getInst]
-  foreach term [[[$mux findITerm A0] getNet] getITerms] {
-    if {[$term isOutputSignal] && $east_low eq ""} {
-      set east_low [$term getInst]
-    }
+  set source [driver_of [[[[lindex $entry 1] getInst] findITerm A1] getNet]]
+  while {$source ne "" && [string match sg13g2_buf_* [[$source getMaster] getName]]} {
+    set source [driver_of [[$source findITerm A] getNet]]
+  }
+  if {$source ne "" && [string match u_core.u_dl_tx.rise_* [$source getName]] && $east_register eq ""} {
+    set east_register $source
   }
 }
-if {[llength $stages] == 0 || $east_low eq "" || [[$east_low findITerm CLK] getNet] eq "NULL"} {
+if {[llength $stages] == 0 || $east_register eq "" || [[$east_register findITerm CLK] getNet] eq "NULL"} {
   utl::error FLW 934 "no select delay line or east output register to copy the east select from"
 }
 set gate_x [expr {$core_right - 20.0}]
-set chain [[$east_low findITerm CLK] getNet]
+set chain [[$east_register findITerm CLK] getNet]
 set index 0
 foreach master $stages {
   set cell [odb::dbInst_create $block $master u_core.u_dl_tx.east_select_delay_$index]

@@ -21,7 +21,8 @@ step eco test ! -e "$results/5_4_eco.failed"
 # follows a change of the layout, so it writes its figures to runs/signoff.csv (--record), which
 # is committed with the records of the run
 step signoff signoff run signoff/fdbaq_chip.toml --out build/signoff/full -j "$jobs" --record
-step picture "${PYTHON_EXE:-python3}" scripts/layout_picture.py "$results/6_final.gds" build/layout.png
+box=$(openroad -exit -no_splash -python flow/gds_box.py "$results/6_final.odb" 2> /dev/null | tail -1)
+step picture "${PYTHON_EXE:-python3}" scripts/layout_picture.py "$results/6_final.gds" build/layout.png 1600 "${box#* }"
 step overflow python3 scripts/check_overflow.py build/flow/logs/ihp-sg13g2/fdbaq_chip/base/5_1_grt.log
 step placement-picture openroad -exit -no_splash -python scripts/placement_picture.py "$results/3_place.odb" build/placement.png
 step floorplan-placed openroad -exit -no_splash -python scripts/check_floorplan.py "$results/3_place.odb" flow/config.mk
