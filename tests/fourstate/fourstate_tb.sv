@@ -2,55 +2,15 @@
 
 module fourstate_tb;
 
-  localparam real CLK_HIGH = 4.167;
-  localparam real CLK_LOW = 4.166;
   localparam real RX_PERIOD = 10.0;
   localparam real DL_PERIOD = 20.0;
-  localparam real CHECK_LEAD = 0.5;
+  localparam real CAPTURE_LEAD = 0.5;
   localparam int SETTLE_EDGES = 2;
   localparam int LINE_SAMPLES = 300;
   localparam int BIST_LIMIT = 14000;
   localparam int REPORT_LIMIT = 20;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic rx_clk = 1'b0;
-  logic rx_valid = 1'b0;
-  logic rx_ctl = 1'b0;
-  logic [7:0] rx_i0 = 8'h00;
-  logic [7:0] rx_q0 = 8'h00;
-  logic [7:0] rx_i1 = 8'h00;
-  logic [7:0] rx_q1 = 8'h00;
-  logic dl_clk = 1'b0;
-  logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic bist_en = 1'b0;
-  wire dl_fclk;
-  wire dl_valid;
-  wire [15:0] dl_data;
-  wire bist_done;
-  wire bist_fail;
-
-  fdbaq_chip dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .rx_clk(rx_clk),
-    .rx_valid(rx_valid),
-    .rx_ctl(rx_ctl),
-    .rx_i0(rx_i0),
-    .rx_q0(rx_q0),
-    .rx_i1(rx_i1),
-    .rx_q1(rx_q1),
-    .dl_clk(dl_clk),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .bist_en(bist_en),
-    .dl_fclk(dl_fclk),
-    .dl_valid(dl_valid),
-    .dl_data(dl_data),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail)
-  );
+  `include "tb/chip_harness.svh"
 
   integer unknowns = 0;
   integer unknown_reads = 0;
@@ -71,41 +31,9 @@ module fourstate_tb;
     end
   endtask
 
-  // clocks
-  initial begin
-    #1.3;
-    forever begin
-      clk = 1'b1;
-      #CLK_HIGH;
-      clk = 1'b0;
-      #CLK_LOW;
-    end
-  end
-
-  initial begin
-    #3.1;
-    forever begin
-      rx_clk = 1'b1;
-      #(RX_PERIOD / 2.0);
-      rx_clk = 1'b0;
-      #(RX_PERIOD / 2.0);
-    end
-  end
-
-  // the downlink outputs are checked just ahead of each dl_clk edge, where the formatter samples
-  initial begin
-    #7.9;
-    forever begin
-      #(DL_PERIOD / 2.0 - CHECK_LEAD);
-      check_downlink();
-      #CHECK_LEAD;
-      dl_clk = !dl_clk;
-    end
-  end
-
   // rst_n is low from time 0 and clears every output, so checks start at the third edge of each clock,
   // before rst_n rises, and run to the end
-  task check_downlink;
+  task capture;
     begin
       dl_edges = dl_edges + 1;
       if (dl_edges > SETTLE_EDGES) begin

@@ -2,8 +2,6 @@
 
 module ledger_tb;
 
-  localparam real CLK_HIGH = 4.167;
-  localparam real CLK_LOW = 4.166;
   localparam real RX_PERIOD = 10.0;
   // the downlink reference runs 1% below its 50 MHz
   localparam real DL_PERIOD = 20.2;
@@ -26,45 +24,7 @@ module ledger_tb;
   localparam int EVENT_LAG_WORDS = 4;
   localparam int REPORT_LIMIT = 20;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic rx_clk = 1'b0;
-  logic rx_valid = 1'b0;
-  logic rx_ctl = 1'b0;
-  logic [7:0] rx_i0 = 8'h00;
-  logic [7:0] rx_q0 = 8'h00;
-  logic [7:0] rx_i1 = 8'h00;
-  logic [7:0] rx_q1 = 8'h00;
-  logic dl_clk = 1'b0;
-  logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic bist_en = 1'b0;
-  wire dl_fclk;
-  wire dl_valid;
-  wire [15:0] dl_data;
-  wire bist_done;
-  wire bist_fail;
-
-  fdbaq_chip dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .rx_clk(rx_clk),
-    .rx_valid(rx_valid),
-    .rx_ctl(rx_ctl),
-    .rx_i0(rx_i0),
-    .rx_q0(rx_q0),
-    .rx_i1(rx_i1),
-    .rx_q1(rx_q1),
-    .dl_clk(dl_clk),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .bist_en(bist_en),
-    .dl_fclk(dl_fclk),
-    .dl_valid(dl_valid),
-    .dl_data(dl_data),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail)
-  );
+  `include "tb/chip_harness.svh"
 
   int errors = 0;
   bit verbose = 1'b0;
@@ -77,41 +37,9 @@ module ledger_tb;
       $display("[%0.1f ns] LEDGER ERROR %s", $realtime, message);
   endtask
 
-  // clocks
-
-  initial begin
-    #1.3;
-    forever begin
-      clk = 1'b1;
-      #CLK_HIGH;
-      clk = 1'b0;
-      #CLK_LOW;
-    end
-  end
-
+  // clk cycles
   always @(posedge clk)
     cycles++;
-
-  initial begin
-    #3.1;
-    forever begin
-      rx_clk = 1'b1;
-      #(RX_PERIOD / 2.0);
-      rx_clk = 1'b0;
-      #(RX_PERIOD / 2.0);
-    end
-  end
-
-  // beats are captured just ahead of each dl_clk edge, where the formatter samples them
-  initial begin
-    #7.9;
-    forever begin
-      #(DL_PERIOD / 2.0 - CAPTURE_LEAD);
-      capture();
-      #CAPTURE_LEAD;
-      dl_clk = !dl_clk;
-    end
-  end
 
   // packet framing
 
