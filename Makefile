@@ -5,6 +5,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: bench mutants model-test cases cases-check model early ci signoff clean
 
 include flow/flow.mk
+include flow/views.mk
 include tests/tests.mk
 
 bench:

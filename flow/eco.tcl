@@ -1,4 +1,4 @@
-# ECO stage on the routed database: timing and electrical repair from extracted parasitics, then
+# ECO stage on the routed database: timing repair from extracted parasitics, then
 # an incremental route of the nets that changed, fill and supply connection again.
 # Reads 5_route.odb and writes 5_4_eco.odb; run by 'make eco' through the flow's run target.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -63,8 +63,10 @@ foreach net [$block getNets] {
   }
 }
 
+# Electrical repair stays with the global route's stage. Here a new net has no extracted
+# parasitics, so repair_design sized its buffers for the pin loads alone: 62 buf_1 cells came to
+# drive routes of up to 3.4 mm, and setup went from +0.383 to -0.823 ns (run sixth-pass)
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -skip_pin_swap -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # only new and resized cells move in legalization: the others are locked around it

@@ -14,6 +14,9 @@ if [ ! -f "$results/6_final.gds" ] || [ ! -f "$results/6_final.odb" ]; then
     exit 1
 fi
 
+# the hand-off views, which sign-off's rebuilt check compares with the committed ones
+step views make views NUM_CORES="$jobs"
+
 # the ECO stage leaves a marker when it failed and the routed database went on unrepaired
 step eco test ! -e "$results/5_4_eco.failed"
 
