@@ -84,3 +84,20 @@ reason = "in test mode every asynchronous clear follows rst_n through the bypass
 hold = { test_mode = 0, scan_en = 0 }
 stage = "layout"
 reason = "scan chains are stitched after placement from rx_i0 to dl_data; with test_mode low the pins carry only their functions"
+
+# hand-off views, committed under views/ and rebuilt by make views from the final database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/fdbaq_chip_pads.txt"
+built = "build/views/fdbaq_chip_pads.txt"
