@@ -209,3 +209,64 @@ Protocol models
      - A full FIFO holds the quantizer; the ring absorbs the pause.
      - bench ``short``; ``make model``
 
+
+Review of the revised floorplan
+-------------------------------
+
+After the first full passes the floorplan was revised so that no macro row
+separates logic that talks across it, and the revised plan was reviewed
+again by reading, against the area, current and timing budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - Bank channels of 180 um with 40 um halos keep 100 um of rows for a
+       pair's registers, write muxes and hold cells, about 53% of the rows
+       before the clock tree and repair. The fifth pass's hottest via
+       stack already carried 1.748 times its bound at a 60 um TopMetal1
+       pitch, and 1.7 times the density makes that about three times.
+     - high
+     - The pairs stand back to back and the column is flush with the south
+       core edge, which leaves 230 um channels. TopMetal1 straps stand
+       30 um apart, from the hottest stack's current, and a partial
+       blockage admits other logic to 40% of a channel during global
+       placement. Clock buffers are not yet kept out of the channel rows.
+     - floorplan check ``bank_channel_*_density``, 43.0% and 45.8%
+       placed against 48.6% (run seventh-pass); ``make current-density``,
+       rail stacks at 0.519 of their bound, but the Via4 arrays under the
+       SRAMs' Metal5 straps at 1.571 (run seventh-pass, open)
+   * - FR-2
+     - Nothing kept the SRAM read-data, write-data and address registers
+       at their pins. A read-data register at the channel's west mouth
+       drives about 140 fF, over twice the pin's 64 fF limit, and the
+       read path's 0.9 ns of margin is gone (643 fF in the fifth pass).
+     - high
+     - Before global placement ``flow/sram_registers.tcl`` finds every
+       register on an SRAM data, address or control pin and fixes it in
+       the rows nearest that pin, at half the rows' width, so that the
+       hold cells fit beside them. Registers shared by several macros
+       (the BIST broadcasts) are left to the placer.
+     - floorplan check ``sram_output_wires``, 104.0 um routed against
+       340 um, and no SRAM output over its capacitance limit at sign-off
+       (run seventh-pass); the shared BIST inputs are still over their
+       slew limits (open)
+   * - FR-3
+     - The east data pads sit about 1.9 mm of route from the forwarded
+       clock's mux. The fifth pass measured a select lag of 2.772 to
+       3.652 ns at slow, 0.52 ns from mux to mux, and output setup -0.050 ns
+       on 6 of 19 outputs, where the fast corner needs only about 0.7 ns.
+     - medium
+     - The east group gets its own select delay line and gate, copied from
+       the common ones in ``flow/select_tree.tcl`` and fed from the
+       ``dl_clk`` leaf of its own rising-edge output registers, so that
+       its lag differs from the north group's by tree skew only.
+     - ``make timing`` select lag of every output mux, 2.832 ns at slow
+       and 1.202 ns at fast, 0.107 and 0.064 ns from mux to mux, and
+       sign-off's output setup, +0.177 ns (run seventh-pass)

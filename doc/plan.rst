@@ -344,17 +344,15 @@ Floorplan
 ---------
 
 The die is square. Each pad row is 320 um deep: a 70 um bond pad, a 70 um
-seal-ring offset and a 180 um pad cell. The core ring sits in a 100 um
-space inside the pad rows, wider than the ring needs, because the space
-beside the flush west bank column carries vertical routes across the bank
-rows together with the column gap and the east corridor. The pads alone fix a core of at least
+seal-ring offset and a 180 um pad cell. The core ring sits in a 35 um
+space inside the pad rows, which is what the ring needs: two 10 um rings
+5 um apart, 4 um off the core. The pads alone fix a core of at least
 1,736 um: the north and east rows each carry 17 pads of 80 um and two
 10 um gaps between abutting supply pads, 1,380 um, and must end before the
-keep-out. The cells fix more: 0.805 mm2 of synthesized cells (flip-flops at
+keep-out. The cells fix more: 0.730 mm2 of synthesized cells (flip-flops at
 their scan size, synthesis buffers excluded) and 0.897 mm2 of SRAM at 53%
-utilization needed a core of 1,792 um for the trial netlist, and
-1,754 um for the 128-entry netlist. With the 100 um ring space the die is
-2,594 um square. The flow's
+utilization need a core of 1,754 um for the 128-entry netlist. The die is
+then 2,464 um square, 6.07 mm2, inside the 6.2 mm2 goal. The flow's
 ``die_size.tcl`` derives these figures from the synthesized netlist and
 says which limit applied.
 
@@ -389,83 +387,142 @@ and east rows end within 1.2 um of the keep-out, so the supply pads nearest
 it are as close as the keep-out allows. The pad map is data in
 ``flow/pad_map.txt``, and ``flow/padring.tcl`` places it.
 
-Macros are placed by ``flow/macros.tcl`` from queries on their instance
-names. Coordinates are of the die, for the trial floorplan.
+No macro row or column may separate standard-cell logic that talks
+across it. The macros stand at the edges of one standard-cell region,
+their pins facing the logic they serve, and the region follows the data
+flow from the receive pads on the south and west to the downlink pads on
+the north and east.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 28 28
+   :widths: 18 32 50
+
+   * - Region
+     - Place (core coordinates, um)
+     - Content
+   * - receive corner
+     - x 0 to 420, y 0 to 160
+     - receive capture and FIFO, between the south and west receive pads
+   * - buffer column
+     - x 0 to 417, y 200 to 1,402
+     - the six 256x32 macros, three facing pairs with 163 um channels that
+       open east: channel 0's block buffer and map banks lowest, channel
+       1's above
+   * - west region
+     - x 457 to 849, full height
+     - both channels' quantizers, allocators and packers; the packers and
+       the reader at the bank channels' west mouths
+   * - bank column
+     - x 888 to 1,673, y 0 to 1,232
+     - the four 512x64 banks, two facing pairs back to back, flush with
+       the south core edge; each pair has a 233 um channel that opens west
+       and east
+   * - bank channels
+     - between the banks of each pair
+     - each bank's address, write-data, read-data and collar registers,
+       fixed beside their pins, their hold cells, slot logic
+   * - east corridor
+     - x 1,673 to 1,754, y 0 to 1,357
+     - output muxes of the east downlink pads with their own select line,
+       buffers of the east control pads, the clock entry from ``clk``
+   * - north band
+     - y above 1,272, x 0 to 1,361
+     - downlink FIFO, transmitter and output muxes beside the north pads,
+       status, control, BIST sequencer
+
+Macros are placed by ``flow/macros.tcl`` from queries on their instance
+names. Coordinates are of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 20 24
 
    * - Macros
      - Orientation
      - x (um)
      - y (um)
-   * - banks, upper row
-     - R0, pins down
-     - 355.2 and 1,363.7
-     - 1,530.9
-   * - banks, lower row
+   * - banks 0 and 2, lower of each pair
      - MX, pins up
-     - 355.2 and 1,363.7
-     - 1,089.6
-   * - 256x32, lower row
-     - MX
-     - 878.4, 1,305.1, 1,731.8
-     - 355.3
-   * - 256x32, upper row
-     - R0
-     - 878.4, 1,305.1, 1,731.8
-     - 676.6
+     - 1,243.7
+     - 355.3 and 971.5
+   * - banks 1 and 3, upper of each pair
+     - R0, pins down
+     - 1,243.7
+     - 780.1 and 1,396.3
+   * - channel 0 block buffer, channel 0 map 1, channel 1 map 0
+     - MX, pins up
+     - 355.2
+     - 555.7, 956.3, 1,357.0
+   * - channel 0 map 0, channel 1 map 1, channel 1 block buffer
+     - R0, pins down
+     - 355.2
+     - 837.6, 1,238.2, 1,638.9
 
-The bank rows face a 250 um bank channel, which holds the bank registers,
-their hold cells, the slot and pointer logic and the collars; a
-placement blockage keeps other logic out of it during global placement,
-which holds its density to about 40% against a bound of 53.1% (70%
-routable after the tree, repairs and about 2,200 delay cells). The six
-256x32 macros face a 202.5 um shared channel, with the block buffers in the
-west column, nearest the receive cluster at the south-west corner. Rows
-are cut 40 um around every macro, and macros touching a core edge are flush
-with it.
+The channel widths come from the rows that the pin registers need. A
+bank has 204 to 207 registers on its data, address and control pins, and a
+256x32 macro 48 to 107 (run cand-a). Fixed at half the row width, each
+16.8 um scan flip-flop takes 33.6 um of row, so a bank's registers fill
+nine rows (34 um) of its 784 um edge and a block buffer's nine rows of its
+417 um edge, a map bank's four. With the two 40 um halos a bank pair needs
+at least 2 x 34 + 80 = 148 um, and 230 um leaves 21 rows for the hold cells
+and slot logic. The 256x32 pairs each hold a block buffer or a map bank
+beside a map bank, 13 rows and the halos, 129 um; 160 um is used. The
+column of 256x32 macros starts 200 um above the south edge to leave the
+receive corner, and the 80 um east corridor leaves 40 um of rows for the
+east output muxes after the bank halo. The bank column then ends 125 um
+below the keep-out.
 
-Macros block Metal1 to Metal4, so a net with pins on both sides of a macro
-row is routed through the column gap, the east corridor or the west side
-of the 256x32 rows, however it is placed. Placement estimates such a net
-as a straight wire over the macros. After global placement the flow
-(``flow/crossings.tcl``) gives every crossing whose passage lies more
-than 150 um off its straight path a buffer at the far mouth of that
-passage, just outside the rows' halo. The buffer drives the pins beyond
-the row, so that repair, the clock tree and timing see the detour. The
-passages are the gaps between macros and the ring space beside the core;
-one whose mouth lies in the keep-out is closed, and each takes crossings
-up to half its vertical tracks on Metal2 and Metal4, leaving the rest to
-the router. The second pass's placement had 571 nets across the upper bank
-row and 296 across the lower one.
+Before global placement, ``flow/sram_registers.tcl`` fixes every register
+on an SRAM data, address or control pin in the rows nearest its pin, in
+pin order, leaving a register's width free after each for its hold cells.
+Registers that serve several macros, the BIST sequencer's broadcasts, are
+left to the placer. Rows are cut 40 um around every macro, and macros
+touching a core edge are flush with it. A partial blockage admits other
+logic to 40% of each bank channel during global placement and is removed
+before detailed placement.
+
+A net with pins on both sides of a macro group must turn round one of its
+ends. The floorplan check counts such nets on the placed database for
+each group of macros whose halos touch, against a quarter of the tracks
+on the two layers that run across the group in the passages at its ends.
+Run cand-a counted 362 nets across the middle bank group and 243 across
+the top bank, both against 450, and the fifth pass's bank rows had 305,
+125 and 171 against 21, 21 and 67. The comparison of the candidates is in
+the run records (Floorplan candidates).
 
 Power grid
 ----------
 
 The core ring is 10 um wide on TopMetal1 and TopMetal2, joined by
 ``flow/pad_straps.tcl`` to exactly the ten core supply pads. The mesh is
-TopMetal1 vertical straps 5.6 um wide at a 60 um pitch and TopMetal2
+TopMetal1 vertical straps 5.6 um wide at a 30 um pitch and TopMetal2
 horizontal straps 10 um wide at a 180 um pitch. Metal1 follow-pin rails are
 tied to TopMetal1 by via stacks, and over every SRAM horizontal Metal5
-straps 3 um wide at a 40 um pitch cross the macro's Metal4 pins ``VDD!``,
+straps 3 um wide at a 20 um pitch cross the macro's Metal4 pins ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` and are tied up to TopMetal1. Metal1 to Metal5
 grid shapes stop at the keep-out's edge.
 
-The via stacks, not the straps, set the TopMetal1 pitch. Peak power is
-estimated at 100 mW at 1.2 V, 83 mA a rail, or 104 mA at 1.25 times. Drawn
-through 1.67 mm2 of rows that is 0.062 uA/um2, and 0.125 uA/um2 in the bank
-channel, taken as twice the mean. A Via1 cut of 0.19 um carries 14.4 uA at
-the LEF's 0.4 mA/um2 of cut area, 10.1 uA at 70%. A 5.6 um strap stands
-on 13 Via1 cuts, 131 uA a stack. A rail pitch of 7.56 um then gives each
-stack 0.94 uA for every micron of strap pitch in the bank channel, so the
-pitch may be up to 139 um there. At 1.25 times the workload's own
-current on the second pass's layout, at a 90 um pitch, the worst stack
-carried 390 uA, under clusters of 16x clock buffers in the bank channel, three times
-that bound. The pitch is therefore 60 um, and the clock tree uses 8x
-buffers below its root. Static drop is held by sign-off at 1.6% at the
+The via stacks, not the straps, set the TopMetal1 pitch. A Via1 cut of
+0.19 um carries 14.4 uA at the LEF's 0.4 mA/um2 of cut area, 10.1 uA at
+70%, and a 5.6 um strap stands on 13 Via1 cuts, 131 uA a stack. A stack's
+current grows with the strap pitch, since it feeds the rail for half a
+pitch on each side. At a 60 um pitch the fifth pass's hottest stack
+carried 1.748 times the bound at 1.25 times the workload's power, so the
+pitch may be at most 60 / 1.748 = 34 um, and 30 um is used. Each stack
+then blocks 12 Metal2 and Metal4 tracks along its strap, 19% of those
+layers' vertical tracks, which the global route's 26% use of Metal2 in run
+cand-a leaves room for. Static drop is held by sign-off at 1.6% at the
 workload's power, which is 2% at 1.25 times that power.
+
+With the 30 um pitch the rail stacks are within bound, and the via arrays
+between the SRAMs' Metal4 supply pins and the Metal5 straps over them bind
+instead: a 3 um strap crossing a 2.81 um pin stands on 36 Via4 cuts, and
+the worst array under bank 0 carried 15.9 uA a cut against 10.1 at 1.25
+times the workload (run sixth-pass). An array's share of the macro's
+current grows with the strap pitch, so the Metal5 pitch over the SRAMs must
+come down from 40 um to at most 40 / 1.571 = 25 um. It is 20 um from
+commit 9305717 on; that grid has been taken to global route only (run cand-c, no
+overflow, Metal5 at 4.6%), and its current density has not been measured.
 
 Timing budget
 -------------

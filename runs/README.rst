@@ -183,3 +183,48 @@ standard-cell utilization of the core, macros included.
      - 1,588 router
      -
      - Fifth pass: make signoff from a clean checkout
+   * - cand-a
+     - global route of the data-flow floorplan, 256x32 column above the receive corner (a3f19d2 with the earlier grid)
+     - +0.040 (func, slow, after the tree)
+     -
+     - +0.371 (slow)
+     - 0
+     - not run
+     - 56.8%
+     - Floorplan candidates
+   * - cand-b
+     - global route of the data-flow floorplan, 256x32 column at the south edge
+     - -0.699 (func, slow, after the tree; an east output)
+     - -7.358
+     - +0.295 (slow)
+     - 0
+     - not run
+     - 56.8%
+     - Floorplan candidates
+   * - sixth-pass
+     - ``make signoff`` from a clean checkout (b729b84); the ECO's electrical repair worsened the database
+     - -0.847 (recovery, func, slow); setup +0.219
+     - -5.21 (8 recovery endpoints)
+     - +0.058 (fast)
+     - 0
+     - 0 router; kit deck 4 fill rules
+     - 56.8% placed, 59.6% routed
+     - Sixth pass: the floorplan that follows the data flow
+   * - seventh-pass
+     - ``make signoff`` from a clean checkout (977a45c), ECO on timing only; sign-off again at 780b1e0
+     - -0.062 (shift, slow); func -0.0015
+     - -0.362 (7 endpoints)
+     - +0.058 (fast)
+     - 0
+     - 0 router; kit deck 4 fill rules
+     - 56.8% placed, 59.6% routed
+     - Seventh pass: the ECO repairs timing only
+   * - cand-c
+     - global route with the Metal5 straps over the SRAMs at 20 um (9305717)
+     -
+     -
+     -
+     - 0
+     - not run
+     - 56.8%
+     - Seventh pass: the ECO repairs timing only

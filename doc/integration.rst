@@ -1,0 +1,481 @@
+Luapula-FDBAQ integration
+=========================
+
+Luapula-FDBAQ is a full chip in IHP SG13G2 that compresses two channels of
+complex 8-bit SAR samples at up to 100 Msps each and sends the coded blocks
+as packets over a 16-bit DDR downlink. Its core runs at 120 MHz with ten
+SRAMs inside a ring of 75 pads. This document gives what a board or system
+designer needs beyond the pin functions, which are specified in the
+interface document (Luapula-FDBAQ interface) and are not repeated here.
+
+Each measured figure names the run that made it, in the form (run
+seventh-pass) or in a Run column. The runs are listed in the run table of
+the run records (Runs). Measured figures come from sign-off analysis and
+simulation, and nothing has been measured on silicon. Figures without a
+run are values of the plan, the constraints or the kit's libraries, or
+are derived as stated where they appear. The chip is not signed off.
+Sign-off ended SIGNOFF OPEN in run seventh-pass, and the misses are listed
+under Limits and open items.
+
+Supplies
+--------
+
+The core runs from VDD and VSS at 1.2 V, and the pad ring's I/O stages from
+IOVDD and IOVSS at 3.3 V. Sign-off times the chip at three corners of these
+supplies: slow (1.08 V, 3.0 V, 125 C), typical (1.2 V, 3.3 V, 25 C) and
+fast (1.32 V, 3.6 V, -40 C).
+
+.. list-table:: Supply pads
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 34
+
+   * - Supply
+     - South
+     - West
+     - North
+     - East
+     - Total
+     - Place in the row
+   * - VDD
+     - 1
+     - 2
+     - 1
+     - 1
+     - 5
+     - in pairs with VSS: at the east end of the south row, after
+       ``rx_i1[7]`` and after ``rx_q1[7]`` on the west, at the east end of
+       the north row and at the north end of the east row
+   * - VSS
+     - 1
+     - 2
+     - 1
+     - 1
+     - 5
+     - beside each VDD pad
+   * - IOVDD
+     - 0
+     - 0
+     - 1
+     - 1
+     - 2
+     - in pairs with IOVSS: between ``dl_data[5]`` and ``dl_data[6]`` on
+       the north, between ``dl_data[13]`` and ``dl_data[12]`` on the east
+   * - IOVSS
+     - 0
+     - 0
+     - 1
+     - 1
+     - 2
+     - beside each IOVDD pad
+
+The ten core supply pads are strapped to the core ring. IOVDD and IOVSS
+run through the pads and corner cells of the ring by abutment, and the two
+I/O pairs on the north and east also supply the input pads of the south
+and west. The full pad order is given in Luapula-FDBAQ plan, Floorplan, and
+as data in ``flow/pad_map.txt``.
+
+.. list-table:: Supply figures
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Core power at sign-off's workload, pads excluded
+     - 73.15 mW
+     - seventh-pass
+   * - Core current in each of VDD and VSS at 1.2 V
+     - 60.96 mA
+     - seventh-pass
+   * - Core current at 1.25 times the workload, the grid's design point
+     - 76.20 mA
+     - seventh-pass
+   * - Power with the pads
+     - 139.94 mW
+     - seventh-pass
+   * - Static IR drop, fed at the supply pads
+     - 0.26% (3.13 mV) on VDD, 0.30% (3.63 mV) on VSS
+     - seventh-pass
+
+The plan provides for 83 mA a rail (104 mA at 1.25 times) in the core, and
+sign-off's limit for static drop is 1.6% at the workload. The pads take the
+difference between the two power figures, 66.79 mW (run seventh-pass). The kit's pad libraries give a pad's power for both of its
+supplies together, and the IOVDD current has not been reported
+separately.
+
+Pads and board load
+-------------------
+
+The pads stand at an 80 um pitch with 70 um bond pads. The north-east
+corner of the ring faces the core's keep-out and holds I/O fillers only.
+The die of run seventh-pass is 2,464 um square (6.07 mm2).
+
+.. list-table:: Signal pads
+   :header-rows: 1
+   :widths: 22 42 8 28
+
+   * - Pad cell
+     - Ports
+     - Pads
+     - Kit library data
+   * - ``sg13g2_IOPadIn``
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``bist_en``,
+       ``rx_clk``, ``rx_valid``, ``rx_ctl``, ``rx_i0``, ``rx_q0``,
+       ``rx_i1``, ``rx_q1``, ``dl_clk``
+     - 41
+     - input capacitance about 0.22 pF (typical)
+   * - ``sg13g2_IOPadOut30mA``
+     - ``dl_fclk``, ``dl_valid``, ``dl_data[15:0]``
+     - 18
+     - capacitance limit 2.63 pF at slow, 4.53 pF at typical, delay tables
+       up to 30 pF
+   * - ``sg13g2_IOPadOut4mA``
+     - ``bist_done``, ``bist_fail``
+     - 2
+     - capacitance limit 0.66 pF at slow, 1.11 pF at typical, delay tables
+       up to 10 pF
+
+The constraints put a board load of 10 pF on each output. This load is
+above the output pads' capacitance limit in the kit's libraries but inside
+their delay tables. Sign-off therefore excepts the pad pins from its
+capacitance check and times the outputs at 10 pF. The output timing below
+holds for that load, and a heavier load has not been analysed. The
+constraints model each input as driven by the kit's ``sg13g2_buf_4`` cell,
+and input edges slower than that cell's have not been analysed either.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 18 14 30
+
+   * - Clock
+     - Pad
+     - func, mbist
+     - shift
+     - Use
+   * - ``clk``
+     - east, first from the south
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - core, SRAMs, memory BIST
+   * - ``rx_clk``
+     - south, at the south-west corner
+     - 10 ns (100 MHz)
+     - 40 ns
+     - forwarded by the receiver with the receive words
+   * - ``dl_clk``
+     - north, first from the west
+     - 20 ns (50 MHz at most)
+     - 40 ns
+     - the formatter's reference for the downlink
+   * - ``dl_fclk``
+     - north, output
+     - 20 ns
+     - 40 ns
+     - forwarded downlink clock
+
+The three input clocks are asynchronous to each other and may have any
+phase. Their only relation is the ratio that the throughput needs
+(``clk`` at least 1.2 times ``rx_clk`` and 2.4 times ``dl_clk``, see
+Luapula-FDBAQ interface, Ports). Each crossing passes through
+synchronizers or a Gray-coded FIFO, and the constraints bound the crossing
+paths at 8.333 ns. ``rx_clk`` and ``dl_clk`` may stop and restart at any
+time, which the bench exercises, but a stopped link clock holds its link
+reset (see Reset). The constraints allow 250 ps of setup and 50 ps of hold
+uncertainty on each clock, which is the only allowance for the jitter of
+the board's clocks. They assume a 50% duty cycle, which matters for
+``dl_clk`` because both of its edges launch downlink beats.
+
+``dl_fclk`` is ``dl_clk`` passed through a 2:1 mux with constant inputs
+into an output pad of the same kind as the data pads. It has the frequency
+of ``dl_clk`` and a fixed delay from it. ``dl_valid`` and each bit of
+``dl_data`` leave through a mux of the same kind whose select is
+``dl_clk`` delayed by delay cells, and a beat therefore changes after
+the ``dl_fclk`` edge that launches it. The formatter captures each beat on
+the next edge of ``dl_fclk``, rising and falling edges alike. Beat 0 of a
+word follows a rising edge, and the beat order, ``dl_valid`` and the
+packet gap are specified in Luapula-FDBAQ interface, Downlink timing. At
+50 MHz the downlink carries 25 Mwords/s of 64 bits.
+
+Reset
+-----
+
+``rst_n`` asserts asynchronously in all three clock domains and is released
+through a two-stage synchronizer in each. It may rise at any phase of the
+clocks. A domain leaves reset on the second edge of its clock after
+``rst_n`` rises, and all three clocks must run for the release. The chip
+starts as follows:
+
+#. Run ``clk``, ``rx_clk`` and ``dl_clk``, with ``test_mode``, ``scan_en``
+   and ``bist_en`` low. The first two are static and stay low in normal
+   operation.
+#. Hold ``rst_n`` low, then raise it. The bench holds it low for 300 ns
+   with all clocks running and sends its first receive word 1 us after
+   the release. No status packet follows ``rst_n``.
+#. Run memory BIST if it is wanted (see Memory BIST).
+#. Write the registers and rate tables by control words where their reset
+   values do not suit (Luapula-FDBAQ interface, Registers and Rate
+   tables).
+#. Send LINE_START and sample words.
+
+No order of the two supplies at power-up has been specified or analysed.
+
+A SOFT_RESET control word requests any of the three soft resets (core
+pipeline, receive link, downlink) by its bits ``P[2:0]``, as specified in
+Luapula-FDBAQ interface, Control words and Resets. The core pipeline reset
+lasts four ``clk`` cycles. A link reset is held until the link's clock
+has acknowledged it, and that clock must run for the reset to end. Receive
+words after the SOFT_RESET word are dropped until the reset has ended, and
+the end is marked by a status packet with the cause of the reset (1, 2 or
+3, one packet for a word that requests several). The receiver should
+therefore send the next LINE_START only after that status packet has
+arrived. Registers, rate tables and counters keep their values through a
+soft reset, and only ``rst_n`` clears them. In ``test_mode`` the soft
+resets are disabled.
+
+Pin timing
+----------
+
+The constraints give the following windows at the pins. Input windows are
+those that the source must meet, and output windows are those that the
+chip is timed to deliver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Pins
+     - Reference
+     - Window
+   * - ``rx_valid``, ``rx_ctl``, ``rx_i0``, ``rx_q0``, ``rx_i1``,
+       ``rx_q1``
+     - rising edge of ``rx_clk``
+     - Launched on a rising edge and valid at the pins from 4.5 ns after it
+       until the next rising edge, which captures them (input delay 4.5 ns
+       at most, 0 ns at least). The inputs may change as soon as the
+       capturing edge has passed.
+   * - ``dl_valid``, ``dl_data[15:0]``
+     - both edges of ``dl_fclk``, 10 ns apart
+     - A beat is valid at the pins at least 4.0 ns before the edge that
+       captures it and is held until that edge (output delay 4.0 ns at
+       most, 0 ns at least), into 10 pF.
+   * - ``bist_done``, ``bist_fail``
+     - rising edge of ``clk``
+     - Output budget 2.5 ns (30% of the period) on a four-cycle multicycle
+       path. Both are levels and are read as such.
+   * - scan inputs and outputs in shift
+     - rising edge of the chain's clock, 40 ns
+     - Input and output budgets of 12 ns (30% of the period), see Scan
+       test.
+
+.. list-table:: Pin timing results
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Receive inputs, worst ``rx_clk`` setup path (an input) at slow
+     - +1.186 ns in the flow's extracted view after the ECO; met at
+       sign-off in every mode and corner
+     - sixth-pass, seventh-pass
+   * - Receive inputs, hold at fast
+     - met at sign-off in every mode
+     - seventh-pass
+   * - Downlink outputs, output setup at slow
+     - +0.177 ns
+     - seventh-pass
+   * - Downlink outputs, output hold at fast
+     - +0.058 ns
+     - seventh-pass
+   * - Lag of the data muxes' select behind the ``dl_fclk`` mux's select
+     - at least 2.832 ns at slow, 0.107 ns from mux to mux; at least
+       1.202 ns at fast, 0.064 ns from mux to mux
+     - seventh-pass
+
+The select lag is measured at the muxes inside the ring, not at the pins,
+and shows how long after the forwarded edge a beat changes there.
+
+Status packet
+-------------
+
+The chip reports its state in a four-word status packet on the downlink,
+which is interleaved with block packets at packet boundaries and needs no
+tokens. It is sent on a STATUS_REQUEST control word (cause 0), after each
+soft reset (causes 1 to 3) and at the end of memory BIST (cause 4). It
+carries the line number of the last accepted LINE_START, the cause, a
+status sequence number, the counters (dropped samples, dropped lines,
+unknown words, aborted packets, and the dropped and committed blocks of
+each channel), the ledger and committed queue occupancy of each channel, and
+the number of lines accepted since ``rst_n``. A gap in the status sequence
+numbers shows a status packet lost to a downlink reset. The format is
+specified in Luapula-FDBAQ interface, Downlink packets (table Status
+packet).
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- with a solid and a checkerboard background on all
+ten SRAMs at once, on ``clk`` at up to 120 MHz (mode ``mbist``). The
+procedure is:
+
+#. With the chip out of reset, ``test_mode`` and ``scan_en`` low and
+   ``clk`` running, raise ``bist_en``. It is taken into ``clk`` through a
+   two-stage synchronizer and may rise at any time. The core pipeline and
+   the downlink are then held in reset, ``dl_valid`` stays low and no
+   receive word is taken.
+#. Wait for ``bist_done`` to rise, which takes the cycles given in the
+   table below after ``bist_en`` (85.5 us at 120 MHz).
+#. Read ``bist_fail`` while ``bist_done`` is high. It is stable for four
+   cycles before ``bist_done`` rises, and high means that at least one SRAM
+   failed. Both outputs hold until ``bist_en`` falls.
+#. Lower ``bist_en``. Both outputs clear, the pipeline and the downlink
+   restart empty with invalid map entries, and a status packet with cause
+   4 follows. The downlink leaves its reset only when ``dl_clk`` has
+   acknowledged it, and ``dl_clk`` must run for that packet to be sent.
+
+If ``bist_en`` falls before ``bist_done`` rises, BIST stops, both outputs
+stay low and the cause 4 packet still follows. Registers and rate tables
+are flip-flops and keep their values through BIST.
+
+.. list-table:: BIST duration, derived from the sequencer's RTL
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - ``clk`` cycles
+   * - ``bist_en`` synchronizer and start
+     - 3
+   * - entry, while the pipeline reset takes hold
+     - 4
+   * - March C- over 512 addresses, two backgrounds (2 x 5,120 accesses)
+     - 10,240
+   * - exit, last compare and ``bist_done``
+     - 9
+   * - total
+     - about 10,256
+
+Each background takes 512 accesses for each of the two one-operation
+elements and 1,024 for each of the four two-operation elements, one access
+a cycle. The 256-word SRAMs take part in the first 256 addresses of each
+element, and the 512-word banks set the length. The interface rounds the
+total to about 10,260 cycles, and the bench allows 200 us. No run records
+the duration as measured. Gate-level simulation of BIST, with a fault
+placed in each SRAM in turn, passed on the final netlist (run seventh-pass).
+
+Scan test
+---------
+
+All flip-flops are scan flip-flops on eight chains, each on one clock. The
+chains are stitched by location after placement, so their lengths change
+from one layout to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 16 26 20
+
+   * - Chain
+     - Scan in
+     - Clock
+     - Scan out
+     - Flops (run first-pass)
+     - Shift cycles (run first-pass)
+   * - 0 to 5
+     - ``rx_i0[0]`` to ``rx_i0[5]``
+     - ``clk``
+     - ``dl_data[0]`` to ``dl_data[5]``
+     - 1,141 in five chains, 1,142 in one
+     - 1,141 and 1,142
+   * - 6
+     - ``rx_i0[6]``
+     - ``rx_clk``
+     - ``dl_data[6]``
+     - 587
+     - 587
+   * - 7
+     - ``rx_i0[7]``
+     - ``dl_clk``
+     - ``dl_data[7]``
+     - 104, the 17 falling-edge flops first
+     - 103
+
+The chains held 7,538 scan flops in run first-pass. The scan shift
+simulation of run seventh-pass passed on all eight chains with the same
+lengths (1,142, five of 1,141, 587 and 104). The trace of ``make scan-sim`` on the
+delivered database gives the length, shift cycles and inversion of each
+chain, and a tester must take them from there. A shift runs as follows:
+
+#. Set ``test_mode`` and ``scan_en`` high and ``bist_en`` low, and drive
+   ``clk``, ``rx_clk`` and ``dl_clk`` from one 40 ns (25 MHz) tester clock
+   in phase.
+#. Pulse ``rst_n`` low and raise it. In ``test_mode`` the asynchronous
+   clears follow ``rst_n`` directly and the soft resets are off, and
+   ``rst_n`` must stay high while the chains shift. The bench holds it low
+   for three cycles, raises it 10 ns after a rising edge and waits two
+   cycles before shifting.
+#. Apply each scan-in bit on ``rx_i0`` within 12 ns after a rising edge
+   (the bench uses 10 ns) and strobe ``dl_data[7:0]`` in the last 12 ns
+   before the next rising edge (the bench uses 35 ns).
+#. Shift for the longest chain's cycle count, 1,142 in run first-pass.
+
+In ``test_mode`` the downlink output muxes are bypassed, so
+``dl_data[7:0]`` carry the scan outputs on the rising-edge output
+registers. Only shift is constrained (mode ``shift``) and simulated. No
+capture mode is constrained, and no test patterns have been generated for
+the chains. Equivalence is checked with ``test_mode`` and ``scan_en`` low
+only.
+
+Limits and open items
+---------------------
+
+The sign-off misses below stand with their causes in sign-off's pending
+list (``signoff/pending``). Setup at the slow corner misses by 0.0015 ns
+in func, so the 120 MHz core clock is met at typical and fast and all but
+met at slow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Item
+     - Figure
+     - Run
+   * - Core setup at 120 MHz, func and mbist
+     - -0.0015 ns at slow on 4 of 16,122 endpoints (BIST data into channel
+       0's block buffer), met at typical and fast
+     - seventh-pass
+   * - Setup in scan shift
+     - -0.062 ns at slow on 7 endpoints, ``rst_n`` into the downlink FIFO
+     - seventh-pass
+   * - Slew and capacitance
+     - 75 pins over slew and 1 over capacitance at slow, 9 over slew at
+       fast; the banks' ``A_BIST_EN`` at 3.13 ns against 1.0 ns
+     - seventh-pass
+   * - Clock slew
+     - 242.4 ps against 150 ps at typical on 4 clock pins of one collar
+     - seventh-pass
+   * - Antenna
+     - 2 nets, ratios 226.5 and 232.0 against 200
+     - seventh-pass
+   * - DRC fill coverage
+     - Metal2 to Metal5 (M2Fil.h to M5Fil.h) in 21 of the 800 um windows
+       over the SRAM columns
+     - seventh-pass
+   * - DC current density
+     - up to 1.571 times the bound in 6 VSS Via4 arrays under the Metal5
+       straps over bank 0, 1.151 in 2 rail-to-ring Via1 arrays
+     - seventh-pass
+   * - IOVDD current
+     - not reported separately (Supplies)
+     - seventh-pass
+   * - BIST duration
+     - derived from the RTL, not measured (Memory BIST)
+     -
+   * - Scan test
+     - shift only, no capture mode constrained and no patterns generated
+     -
+   * - Supplies at power-up
+     - no order of VDD and IOVDD specified or analysed
+     -

@@ -7,37 +7,40 @@ samples at one of five rates with a flexible dynamic block-adaptive
 quantizer, and sends the coded blocks as packets over a 16-bit DDR downlink.
 The core runs at 120 MHz with ten SRAMs inside a ring of 75 pads.
 
-<img src="runs/fifth_pass.png" width="420" alt="routed, sealed and filled chip of the fifth pass">
+<img src="runs/seventh_pass.png" width="420" alt="routed, sealed and filled chip of the seventh pass: SRAMs dark, cells green, TopMetal straps and pads in colour, the keep-out hatched">
 
-The design is **not signed off**. The fifth pass (`runs/fifth_pass.rst`)
-ran `make signoff` from a clean checkout through every stage to a sealed
-and filled GDS, the full sign-off in every mode at all three corners and
-the project's own checks (run fifth-pass). Sign-off's verdict was SIGNOFF
-OPEN: 22 checks pass, LVS, gate-level simulation with the memory BIST,
-equivalence, IR drop and mutants among them, and every miss stands in
-`signoff/pending` with its figure. Setup, hold, recovery and output setup,
-slew and capacitance, clock slew, 17 antenna nets and two fill coverage
-rules of the DRC are open. The ECO stage on the routed database failed
-in that run, and its reroute does not converge yet. The RTL is frozen
+The design is **not signed off**. The seventh pass (`runs/seventh_pass.rst`)
+ran `make signoff` from a clean checkout of 977a45c through every stage to a
+sealed and filled GDS, the hand-off views and the project's own checks, on
+the floorplan that follows the data flow (`doc/plan.rst`, Floorplan): the
+banks stand in one column of facing pairs at the south-east, the 256x32
+macros in a column on the west edge, and no macro row crosses the core.
+Sign-off, run again on that database at 780b1e0 after a pending row was
+restored, ended SIGNOFF OPEN with every miss on `signoff/pending`. Setup
+misses by 0.0015 ns in func and mbist and by 0.062 ns in shift at slow;
+hold, recovery, removal and output setup are met in every mode and corner.
+Slew on the SRAMs' BIST inputs, clock slew on one collar, 2 antenna nets,
+the kit's fill-coverage rules in 21 windows and current density in the
+Via4 arrays under the SRAMs' Metal5 straps are open. The RTL is frozen
 (see below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | sign-off after routing, ECO failed: setup -4.207 ns func and mbist at slow, met at typical; recovery -0.691 ns in shift at slow (fourth pass -4.896 ns) | fifth-pass |
-| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup -0.050 ns at slow, 6 of 19 outputs (fourth pass -0.020 ns) | fifth-pass |
-| Receive inputs | 4.5 ns of 10 ns | met after routing: the worst `rx_clk` setup path is an input, +1.452 ns at slow; `rx_clk` hold at least +0.124 ns at fast | second-pass-route |
-| Hold, slow and fast corners | no violation | -0.670 ns slow, -0.528 ns fast after routing, before routed hold repair | fifth-pass |
-| Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | bench `workload`, d082680 |
-| Size | about 31,000 cells | 36,467 logic cells, 47,212 with buffers (128-entry tables) | synth-size, d082680 |
-| Starting utilization | 53%, square die, near pad-limited | 55.0% placed (57.5% in the fifth pass, 60.3% routed); core 1,754 um, die 2,594 um square with a 100 um ring space for routing; the pads alone need a 1,736 um core | corridor-1, corridor-2, fifth-pass |
-| Routability | no global-route overflow | 18 gcells at the keep-out's corner at global route, and 0 router violations after detailed routing and its antenna round (fourth and fifth pass); 0 overflow in the first and second passes | first-pass, second-pass, fifth-pass |
-| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | sign-off on the fifth pass's GDS: 0.42% (5.02 mV) on VDD, 0.36% (4.35 mV) on VSS, fed at the supply pads | fifth-pass |
-| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 143.48 mW with pads, 76.67 mW without; 63.9 mA a rail, 79.9 mA at 1.25 times | fifth-pass (`make peak-power`) |
-| DC current density | at most 70% of the LEF limit | up to 1.748 times the bound (VDD, 13 rail-to-strap via stacks) and 1.260 (VSS), and 1.146 and 1.103 in Metal1 at cell pins; straps, rings, pads and TopVia1/2 within it (second pass 2.97 and 1.92) | fifth-pass (`make current-density`) |
-| RTL coverage | 90% of lines and branches | 99.7% lines (1,206 of 1,210), 96.5% branches (494 of 512), the design's own bench | bench-merge (`signoff --only coverage`), cd455a1 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20), the design's own bench, which binds at a release | bench-merge (`signoff --only mutants`), cd455a1 |
+| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | setup -0.0015 ns in func and mbist (4 endpoints) and -0.062 ns in shift (7) at slow, met at typical (+2.403 ns) and fast; recovery +4.540 ns, removal +0.224 ns (fifth pass -4.207 ns on 547) | seventh-pass, 977a45c |
+| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup +0.177 ns at slow, output hold +0.058 ns at fast; select lag 2.832 ns at slow and 1.202 ns at fast, 0.107 and 0.064 ns from mux to mux | seventh-pass, 977a45c |
+| Receive inputs | 4.5 ns of 10 ns | met in every mode and corner at sign-off; the worst `rx_clk` input path +1.186 ns at slow in the ECO's extracted view; port registers within 0.071 ns of their mean clock | seventh-pass, sixth-pass |
+| Hold, slow and fast corners | no violation | met: +0.368 ns at slow, +0.058 ns at fast (output hold), +0.123 ns inside the core | seventh-pass, 977a45c |
+| Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | seventh-pass (sign-off bench) |
+| Size | about 31,000 cells | 36,475 logic cells, 47,154 with buffers; 51,192 placed with the tree, repair and diodes | seventh-pass |
+| Starting utilization | 53%, square die, near pad-limited | 56.8% placed, 59.6% routed; core 1,754 um, die 2,464 um square (6.07 mm2 against the 6.2 mm2 goal) with a 35 um ring space; the pads alone need a 1,736 um core | seventh-pass |
+| Routability | no global-route overflow | 0 overflow (Metal2 26.9%, Metal3 25.8%), 0 router markers after the detailed route and the ECO | seventh-pass |
+| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | 0.26% (3.13 mV) on VDD, 0.30% (3.63 mV) on VSS, fed at the supply pads | seventh-pass |
+| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 139.94 mW with pads, 73.15 mW without; 60.96 mA a rail, 76.20 mA at 1.25 times | seventh-pass (`make peak-power`) |
+| DC current density | at most 70% of the LEF limit | 1.571 times the bound in 6 VSS Via4 arrays under the Metal5 straps over bank 0 and 1.151 in 2 VSS rail-to-ring Via1 arrays; rail stacks, straps, rings and pads within it (fifth pass 1.748 in a rail stack) | seventh-pass (`make current-density`) |
+| RTL coverage | 90% of lines and branches | 99.7% lines, 96.5% branches, the design's own bench | seventh-pass (sign-off coverage) |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20), the design's own bench, which binds at a release | seventh-pass (sign-off mutants) |
 
 The chip is one flat level: there is no hardened block, so sign-off's
 timing is the flat timing of the whole chip and the `levels` check has no
@@ -79,17 +82,20 @@ a cycle where a push and a pop meet with three entries held, which no
 case file brings about. Control survivors are 96, 105 and 109.
 
 Open, each listed in `signoff/pending` with its figure and in
-`runs/fifth_pass.rst`: setup, hold, recovery and output setup; slew and
-capacitance (SRAM pins among them); clock slew on 14 pins of a rate table;
-17 antenna nets, about half of them at the crossing buffers; the kit deck's
-Metal2 and Metal3 fill coverage in 7 windows; the bond pads' ports on
-TopMetal2 against the Metal5 signal limit (a `tool:` row, which sign-off's
-routing check still fails and the floorplan check's signal-wire item
-stands in for); and the project's own checks that fail: the ECO marker,
-global-route overflow and current density. The ECO stage now extracts
-its parasitics in a session of its own, which cured the router's stop on
-reordered wires, but its reroute of the repaired nets still ends in
-Metal4 shorts over the SRAMs (runs eco-2 to eco-7).
+`runs/seventh_pass.rst`: setup by 0.0015 ns in func and 0.062 ns in shift
+at slow; slew at the SRAMs' BIST inputs, above all the four banks'
+`A_BIST_EN` at 3.13 ns against 1.0 ns from one shared register; clock slew
+of 242.4 ps on 4 pins of one collar; 2 antenna nets; the kit deck's
+fill coverage in 21 windows over the SRAM columns; and the project's
+current-density check. The BIST broadcast registers serve several macros,
+so they are not fixed beside the pins, and the placer spread one collar
+as far as the bank column: that is the cause behind the setup, slew and
+clock-slew misses. The Metal5 straps over the SRAMs stand at 20 um from
+9305717 for the Via4 arrays; that grid has been taken to global route only
+(run cand-c). The top routing layer is no longer bounded by the locked
+limits, since the chip's ports are its bond pads on TopMetal2; the
+floorplan check's `signal_wires` item holds the rule that no signal is
+routed above Metal5, and it passes on the final database.
 
 ## Tools
 
@@ -109,14 +115,15 @@ also needs Debian's `rumur`.
 | `make model-test`, `make cases-check` | the reference model's own checks; the committed cases equal the generator's output |
 | `make fourstate`, `make ledger-long` | four-state Icarus run (DR-6), million-cycle ledger run (DR-3) |
 | `make place` | the flow from RTL through detailed placement, a database kept at every stage |
-| `make floorplan-check` | utilization, keep-out, pads, macros, channel density, layers and supplies of the placed database |
+| `make floorplan-check` | utilization, keep-out, pads, macro columns, bank-channel density, nets across macro groups, SRAM output wires, signal layers, supplies and scan chains of the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | trace and shift every scan chain of a database (`SCAN_ODB=...`) |
 | `make cts`, `make route`, `make eco`, `make gds` | the flow on through the clock tree, routing, the ECO stage on the routed database (`flow/eco.tcl`) and a sealed, filled GDS |
 | `make timing TIMING_DATABASE=6_final.odb` | worst paths, port-register skew and the downlink output muxes' select lag (DR-11), one mode and one corner a session |
 | `make current-density`, `make peak-power` | the project's checks on the full sign-off run's current files and power figures |
+| `make views`, `make pad-map` | the hand-off views of the final database (GDS, netlists, LEF abstract, Liberty and SPEF at three corners, SDC of each mode) in `build/views`, and the pad map checked against the database and `flow/pad_map.txt` |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
-| `make signoff` | from the sources to a sealed, filled GDS, then the full sign-off run (recording its figures in `runs/signoff.csv`) and the project's own checks on that database: ECO marker, global-route overflow, floorplan and scan check of the placed and of the final database, scan shift simulation, four-state run, current density, peak power, timing reports, layout picture (several hours) |
+| `make signoff` | from the sources to a sealed, filled GDS and the hand-off views, then the full sign-off run (recording its figures in `runs/signoff.csv`) and the project's own checks on that database: ECO marker, global-route overflow, floorplan and scan check of the placed and of the final database, scan shift simulation, four-state run, current density, peak power, timing reports, layout and placement pictures (about 2 hours 40 minutes on 10 threads) |
 
 ## Layout of the repository
 
@@ -131,3 +138,4 @@ also needs Debian's `rumur`.
 | `signoff/` | sign-off configuration, the locked limits, pending items |
 | `doc/` | specification, plan, review table, protocol models |
 | `runs/` | run table and records |
+| `views/` | hand-off views that sign-off compares with each run's rebuilt ones |
