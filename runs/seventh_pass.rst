@@ -53,8 +53,10 @@ Flow figures
 Sign-off
 --------
 
-The second sign-off run (780b1e0) is the verdict of this pass. Its items
-are those of the first, with the rebuilt check now run.
+The second sign-off run (780b1e0) is the verdict of this pass: SIGNOFF
+OPEN, 24 checks pass and antenna, DRC, slack, clocks and electrical are
+open, each on the pending list. Its items are those of the first, with
+the rebuilt check now run.
 
 .. list-table::
    :header-rows: 1
