@@ -37,6 +37,7 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep.tcl
 export DONT_USE_CELLS += sg13g2_IOPad*
 export DONT_BUFFER_PORTS = 1
 
@@ -106,6 +107,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
+# Electrical repair ends at global route, and the routed wires came out longer than its estimate
+# there: 0.617 ns on SRAM address pins that allow 0.38 ns at the fast corner, and 368.7 fF on a
+# 300 fF output (run seventh-pass). The repairs fix with that much to spare
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/connect.tcl

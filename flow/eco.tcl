@@ -7,15 +7,16 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/corner_rc.tcl
 set_thread_count $::env(NUM_CORES)
 source $::env(FASTROUTE_TCL)
 source [file dirname [info script]]/route_layers.tcl
 set block [ord::get_db_block]
 
-# one extraction serves both corners, since the flow carries one set of rules. It was made in a
-# session of its own (flow/eco_extract.tcl)
+# one extraction serves both corners, each with its capacitance scale. It was made in a session
+# of its own (flow/eco_extract.tcl)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner [corner_spef $::env(RESULTS_DIR)/5_4_eco.spef $corner]
 }
 
 proc summary {stage} {
@@ -117,13 +118,13 @@ write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 # router to resolve rather than search without end
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
-# rerouted long nets can break the antenna rules again: one round of diodes and a further route
-if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] > 0} {
-  if {[repair_antennas -ratio_margin 10]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+# Rerouted long nets can break the antenna rules again. One round of diodes left 2 of 4 nets
+# (run seventh-pass), so up to three rounds, each with a further route
+for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] > 0} {incr round} {
+  if {![repair_antennas -ratio_margin 10]} break
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
 }
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -138,7 +139,7 @@ write_db $::env(RESULTS_DIR)/5_4_eco.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+  read_spef -corner $corner [corner_spef $::env(RESULTS_DIR)/5_4_eco_after.spef $corner]
 }
 summary "after"
 puts "eco: done"

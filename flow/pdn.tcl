@@ -21,7 +21,10 @@ define_pdn_grid -name core -voltage_domains CORE
 # VSS is the inner ring so that both nets can reach their pads' pins without crossing
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.0 \
   -starts_with GROUND
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The rails stop at the core edge. Joined to the ring, the rail's end took current from the ring
+# beside a supply pad into the mesh, 1.151 times the bound on the Via1 array at a west rail end
+# (run seventh-pass), while the stacks under the straps carry the rail's own cells only
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.6 -pitch 30.0 -offset 15.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 180.0 -offset 90.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -2,6 +2,7 @@
 # here, before the timing repair that the clock tree step leaves to this hook
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source [file dirname [info script]]/corner_rc.tcl
 source [file dirname [info script]]/select_tree.tcl
 estimate_parasitics -placement
 

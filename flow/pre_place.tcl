@@ -1,2 +1,3 @@
+source [file dirname [info script]]/corner_rc.tcl
 source [file dirname [info script]]/output_muxes.tcl
 source [file dirname [info script]]/sram_registers.tcl

@@ -1,3 +1,5 @@
+source [file dirname [info script]]/corner_rc.tcl
+
 # routing layers and their global-route derating
 source [file dirname [info script]]/route_layers.tcl
 

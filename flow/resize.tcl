@@ -6,6 +6,7 @@
 # cost 2.8 ns of setup at placement; so only the buffers that lead to asynchronous clear pins are
 # replaced, and the other nets keep the placer's buffers.
 set_dont_use $::env(DONT_USE_CELLS)
+source [file dirname [info script]]/corner_rc.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 

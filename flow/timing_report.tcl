@@ -6,13 +6,14 @@ read_db $::env(RESULTS_DIR)/$::env(TIMING_DATABASE)
 set ::clock_tree_built 1
 read_sdc constraints/$::env(TIMING_MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/corner_rc.tcl
 set routed [lsearch -exact [lmap net [[ord::get_db_block] getNets] {expr {[$net getWire] ne "NULL"}}] 1]
 if {$routed >= 0} {
   # the extraction reaches the timer only through a SPEF read back
   set spef $::env(RESULTS_DIR)/timing_$::env(TIMING_MODE)_$::env(CORNERS).spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  read_spef [corner_spef $spef $::env(CORNERS)]
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

@@ -3,13 +3,6 @@ PAD_MAP_FILE ?= flow/pad_map.txt
 
 .PHONY: views pad-map
 
-# The flow's extraction deck is the kit's nominal one. The slow and fast corners scale its
-# resistance, ground and coupling capacitance by the medians of the kit's own max and min decks
-# against their nominal deck; those decks give about three times the flow deck's capacitance.
-RC_slow := RES_FACTOR=1.17 GROUND_FACTOR=1.155 COUPLING_FACTOR=1.104
-RC_typ := RES_FACTOR=1 GROUND_FACTOR=1 COUPLING_FACTOR=1
-RC_fast := RES_FACTOR=0.83 GROUND_FACTOR=0.852 COUPLING_FACTOR=0.901
-
 VIEW_SESSION = $(ORFS) run WORK_HOME=$(VIEWS)/work LOG_DIR=$(VIEWS)/logs RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS)
 
 # one openroad session in the flow's environment: its log must end in "views: done", and its
@@ -38,9 +31,9 @@ views:
 	$(call view,sdc,sdc_shift,CORNERS=typ VIEW_MODE=shift,fdbaq_chip_shift.sdc)
 	$(call view,sdc,sdc_mbist,CORNERS=typ VIEW_MODE=mbist,fdbaq_chip_mbist.sdc)
 
-	$(call view,timing,timing_slow,CORNERS=slow $(RC_slow),fdbaq_chip_slow.lib fdbaq_chip_slow.spef)
-	$(call view,timing,timing_typ,CORNERS=typ $(RC_typ),fdbaq_chip_typ.lib fdbaq_chip_typ.spef)
-	$(call view,timing,timing_fast,CORNERS=fast $(RC_fast),fdbaq_chip_fast.lib fdbaq_chip_fast.spef)
+	$(call view,timing,timing_slow,CORNERS=slow,fdbaq_chip_slow.lib fdbaq_chip_slow.spef)
+	$(call view,timing,timing_typ,CORNERS=typ,fdbaq_chip_typ.lib fdbaq_chip_typ.spef)
+	$(call view,timing,timing_fast,CORNERS=fast,fdbaq_chip_fast.lib fdbaq_chip_fast.spef)
 
 	$(PAD_MAP_COMMAND) > $(VIEWS)/logs/pad_map.log || { cat $(VIEWS)/logs/pad_map.log; exit 1; }
 	echo "fdbaq_chip_pads.txt: $(PAD_MAP_COMMAND)" >> $(VIEWS)/commands.txt

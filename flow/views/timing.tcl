@@ -7,10 +7,11 @@ set views $::env(VIEWS_DIR)
 # model constraints before the parasitics, since a load set after read_spef is timed wrongly
 read_sdc $views/work/fdbaq_chip_func_model.sdc
 
-# parasitics
+# parasitics with the corner's capacitance scale, as sign-off reads them
+source [file dirname [info script]]/../corner_rc.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -res_factor $::env(RES_FACTOR) -gndc_factor $::env(GROUND_FACTOR) -cc_factor $::env(COUPLING_FACTOR)
-write_spef $views/fdbaq_chip_$corner.spef
+write_spef $views/work/fdbaq_chip.spef
+file rename -force [corner_spef $views/work/fdbaq_chip.spef $corner] $views/fdbaq_chip_$corner.spef
 read_spef $views/fdbaq_chip_$corner.spef
 
 # timing model of the functional mode
