@@ -8,7 +8,8 @@ if {$select eq "NULL"} {
   utl::error FLW 931 "no downlink data select net"
 }
 
-# the tree builder's buffers and dummy loads below the select, and the mux select pins
+# the tree builder's buffers and dummy loads below the select, the buffers that placement repair
+# put on it, and the mux select pins
 set muxes {}
 set removed {}
 set nets [list $select]
@@ -20,7 +21,7 @@ while {[llength $nets] > 0} {
     set inst [$term getInst]
     if {[string match *_mux.u_cell [$inst getName]]} {
       lappend muxes $term
-    } elseif {[string match clk* [$inst getName]]} {
+    } elseif {[string match clk* [$inst getName]] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend removed $inst
       set output [$inst findITerm X]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
