@@ -8,33 +8,18 @@ cd "$root"
 rtl_dir=${1:-rtl}
 out=${2:-build/verif2/fourstate}
 limit=${FOURSTATE_TIMEOUT:-600}
+bench=FOURSTATE
+. tb/sources.sh
 
-fail() {
-    echo "FOURSTATE FAIL: $*"
-    exit 1
-}
-
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out" || fail "cannot create $out"
 rm -f "$out"/*.vvp "$out"/*.log
-
-# design sources in the order of design.json, taken from rtl_dir
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^rtl/|$rtl_dir/|")
-[ "${#sources[@]}" -gt 0 ] || fail "no sources in design.json"
+design_sources "$rtl_dir"
 
 # Icarus cannot run the concurrent assertions in the RTL, so -gsupported-assertions leaves them out
 # instead of failing; the kit's timing checks give "sorry" lines that are not errors
 iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s fourstate_tb \
     -o "$out/fourstate.vvp" \
-    tests/fourstate/fourstate_tb.sv \
-    "$lib/sg13g2_io/verilog/sg13g2_io.v" \
-    "$lib/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-    "$lib/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-    "$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    "${sources[@]}" > "$out/compile.log" 2>&1 \
+    tests/fourstate/fourstate_tb.sv "${models[@]}" "${sources[@]}" > "$out/compile.log" 2>&1 \
     || { grep -v 'sorry: ifnone' "$out/compile.log" | tail -n 20; fail "compile, see $out/compile.log"; }
 
 failed=0

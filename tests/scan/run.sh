@@ -8,33 +8,20 @@ cd "$root"
 odb=${1:-}
 out=${2:-build/scan/run}
 limit=${SCAN_TIMEOUT:-1800}
+bench=SCAN
+. tb/sources.sh
 
-fail() {
-    echo "SCAN FAIL: $*"
-    exit 1
-}
-
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -n "$odb" ] || fail "no database given"
 [ -f "$odb" ] || fail "no database at $odb"
 for tool in openroad python3 iverilog vvp timeout; do
     command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
 
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 liberty=(
     "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
     "$kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
     "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
     "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
-)
-models=(
-    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    "$kit/sg13g2_io/verilog/sg13g2_io.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 )
 for file in "${liberty[@]}" "${models[@]}"; do
     [ -f "$file" ] || fail "missing kit file $file"
