@@ -4,18 +4,21 @@
 # had repaired for (run seventh-pass, shift mode)
 set ::corner_rc_scale {slow 1.12 fast 0.88 typ 1}
 
-set file [open $::env(PLATFORM_DIR)/setRC.tcl]
-set platform_rc [split [read $file] \n]
-close $file
-foreach {corner scale} $::corner_rc_scale {
-  if {$corner ni $::env(CORNERS)} continue
-  foreach line $platform_rc {
-    set at [lsearch -exact $line -capacitance]
-    if {[lindex $line 0] ni {set_layer_rc set_wire_rc} || $at < 0} continue
-    set command [lreplace $line $at+1 $at+1 [expr {[lindex $line $at+1] * $scale}]]
-    {*}$command -corner $corner
+# in a lambda, since the scripts that source this file use corner, file and line themselves
+apply {{} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set platform_rc [split [read $file] \n]
+  close $file
+  foreach {corner scale} $::corner_rc_scale {
+    if {$corner ni $::env(CORNERS)} continue
+    foreach line $platform_rc {
+      set at [lsearch -exact $line -capacitance]
+      if {[lindex $line 0] ni {set_layer_rc set_wire_rc} || $at < 0} continue
+      set command [lreplace $line $at+1 $at+1 [expr {[lindex $line $at+1] * $scale}]]
+      {*}$command -corner $corner
+    }
   }
-}
+}}
 
 # a copy of an extracted SPEF with the corner's capacitance scale in its unit line, as sign-off
 # reads it
