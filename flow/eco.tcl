@@ -67,9 +67,82 @@ foreach net [$block getNets] {
 # Electrical repair stays with the global route's stage. Here a new net has no extracted
 # parasitics, so repair_design sized its buffers for the pin loads alone: 62 buf_1 cells came to
 # drive routes of up to 3.4 mm, and setup went from +0.383 to -0.823 ns (run sixth-pass)
+# Routed nets over their slew limit (the SRAMs' BIST data inputs behind buf_1 fanout buffers, and
+# the downlink select's gate, which the tree step took for a clock net) get their drivers sized
+# up against the extracted load until each pin has a tenth of its limit to spare, before hold
+# repair sees the faster drivers. A driver with no larger size gets a buffer beside it
+proc slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set misses {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit]} {
+      dict set misses $pin $limit
+    }
+  }
+  return $misses
+}
+
+set ::slew_buffers 0
+proc size_up_drivers {} {
+  set block [ord::get_db_block]
+  set sized 0
+  set buffered 0
+  set done {}
+  dict for {pin limit} [slew_misses] {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isPad] || [[$driver getMaster] isBlock] || [dict exists $done $net]} continue
+    dict set done $net 1
+    while {[get_property [get_pins $pin] slew_max] > 0.9 * $limit} {
+      set master [[$driver getMaster] getName]
+      set larger ""
+      if {[regexp {^(.*_)([0-9]+)$} $master -> stem size] && ![string match sg13g2_dlygate* $master]} {
+        foreach step {2 4 8 16} {
+          if {$step > $size && [[ord::get_db] findMaster $stem$step] ne "NULL"} {
+            set larger $stem$step
+            break
+          }
+        }
+      }
+      if {$larger ne ""} {
+        replace_cell [$driver getName] $larger
+        incr sized
+        continue
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_slew_buffer_$::slew_buffers]
+      set output [odb::dbNet_create $block eco_slew_net_$::slew_buffers]
+      incr ::slew_buffers
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          $other disconnect
+          $other connect $output
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      incr buffered
+      break
+    }
+  }
+  puts "eco: $sized drivers sized up and $buffered buffered for slew"
+}
+
 global_route -start_incremental
+size_up_drivers
 repair_timing -setup -skip_pin_swap -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -skip_pin_swap -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+size_up_drivers
 # only new and resized cells move in legalization: the others are locked around it
 set locked {}
 foreach inst [$block getInsts] {
