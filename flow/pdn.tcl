@@ -30,11 +30,14 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 180.0 -offset 90.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# SRAMs: Metal5 straps across their upright Metal4 supply pins, tied up to TopMetal1. The Via4
-# array under a strap carried 1.571 times its bound at a 40 um pitch (run sixth-pass), so the
-# straps stand at most 25 um apart
+# SRAMs: Metal5 straps across their upright Metal4 supply pins, tied up to TopMetal1. The hot Via4
+# arrays sit on the strap nearest the south VSS pad, where bank 0's VSS! current leaves for the
+# pad's own TopMetal1 strap, and they carried 1.571 times the bound at a 40 um pitch and 1.588 at
+# 20 um (runs sixth-pass and eighth-pass). The pitch does not set that share; the cuts do. A 6 um
+# strap doubles the cuts of each array to 72. On the placed database with the same power the worst
+# Via4 is then a rail stack's at 0.748 of the bound, and the SRAM arrays lie below it
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} \
   -orient {R0 MX MY R180} -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 10.0
+add_pdn_stripe -grid sram -layer Metal5 -width 6.0 -pitch 20.0 -offset 10.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
