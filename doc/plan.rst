@@ -498,9 +498,13 @@ The core ring is 10 um wide on TopMetal1 and TopMetal2, joined by
 TopMetal1 vertical straps 5.6 um wide at a 30 um pitch and TopMetal2
 horizontal straps 10 um wide at a 180 um pitch. Metal1 follow-pin rails are
 tied to TopMetal1 by via stacks, and over every SRAM horizontal Metal5
-straps 3 um wide at a 20 um pitch cross the macro's Metal4 pins ``VDD!``,
+straps 6 um wide at a 20 um pitch cross the macro's Metal4 pins ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` and are tied up to TopMetal1. Metal1 to Metal5
-grid shapes stop at the keep-out's edge.
+grid shapes stop at the keep-out's edge. The rails end at the core's edge
+and do not reach the ring: joined to the ring beside a supply pad, the
+rail's Via1 array at the west end of a row took the row's current from the
+pad side and carried 1.151 times the bound (run seventh-pass), while
+the mesh above it feeds every rail through its own stacks.
 
 The via stacks, not the straps, set the TopMetal1 pitch. A Via1 cut of
 0.19 um carries 14.4 uA at the LEF's 0.4 mA/um2 of cut area, 10.1 uA at
@@ -516,13 +520,16 @@ workload's power, which is 2% at 1.25 times that power.
 
 With the 30 um pitch the rail stacks are within bound, and the via arrays
 between the SRAMs' Metal4 supply pins and the Metal5 straps over them bind
-instead: a 3 um strap crossing a 2.81 um pin stands on 36 Via4 cuts, and
-the worst array under bank 0 carried 15.9 uA a cut against 10.1 at 1.25
-times the workload (run sixth-pass). An array's share of the macro's
-current grows with the strap pitch, so the Metal5 pitch over the SRAMs must
-come down from 40 um to at most 40 / 1.571 = 25 um. It is 20 um from
-commit 9305717 on; that grid has been taken to global route only (run cand-c, no
-overflow, Metal5 at 4.6%), and its current density has not been measured.
+instead. A 3 um strap crossing a 2.81 um pin stands on 36 Via4 cuts, and
+at 1.25 times the workload the worst array carried 15.9 uA a cut against
+10.1 at a 40 um strap pitch (run sixth-pass) and 16.1 uA at 20 um (run
+eighth-pass). The hot arrays lie on the bottom
+strap over bank 0, where the TopMetal1 strap from the south VSS pad
+lands, and bank 0's VSS! current leaves through them for that pad, so
+their share does not follow the pitch. Their cuts set the density, and a
+6 um strap doubles them to 72 an array. With that strap the placed
+database with the same power has its worst Via4 at 0.748 of the bound, a
+rail stack's, and the SRAM arrays below it (commit 9c766d7).
 
 Timing budget
 -------------
@@ -539,6 +546,13 @@ path: they change only four cycles after the last compare, and the
 testbench asserts it. ``rst_n`` and every crossing are bounded by
 ``set_max_delay`` of 8.333 ns.
 
+Sign-off extracts the routed layout once and scales every capacitance by
+1.12 at the slow corner and by 0.88 at the fast one. The flow's estimates
+before routing and the routed ECO use the same factors
+(``flow/corner_rc.tcl``), because with the platform's values alone the
+routed slow corner came out 0.43 ns worse in shift than the flow had
+repaired for (run seventh-pass).
+
 RTL freeze
 ----------
 
@@ -549,7 +563,11 @@ pass called for no RTL change: its misses are in the flow's repair,
 the supply rows and the downlink output window, and are handled in the
 flow and the constraints. Its findings on the RTL are listed with the
 pass (the memory BIST collars' equal pattern registers merged by
-synthesis into one that feeds all ten comparators). From the freeze on,
+synthesis into one that feeds all ten comparators). Synthesis now keeps
+every collar register (``flow/synth_keep.tcl``), which adds 188
+flip-flops, so that each SRAM's BIST inputs come from registers of its own
+collar beside it; the merged set drove all SRAMs' BIST enables at 3.13 ns
+of slew in run seventh-pass. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit, and coverage (90% of lines and branches) runs in CI
 with the bench and the mutants.

@@ -228,3 +228,12 @@ standard-cell utilization of the core, macros included.
      - not run
      - 56.8%
      - Seventh pass: the ECO repairs timing only
+   * - eighth-pass
+     - ``make signoff`` from a clean checkout (567e03b): collar registers kept, corner capacitance, rails off the ring
+     - setup +1.002 (shift, slow); 31 slew pins at slow
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0 router; kit deck 4 fill rules
+     - 57.1% placed
+     - Eighth pass: every timing class met
