@@ -263,7 +263,7 @@ def place(units, start, end):
     return f"({start[0] / units:.2f}, {start[1] / units:.2f}) to ({end[0] / units:.2f}, {end[1] / units:.2f})"
 
 
-def check_net(block, tech, net, rows, limits, unread, scale, margin):
+def check_net(block, tech, net, rows, limits, unread, scale, margin, detail=None):
     units = block.getDbUnitsPerMicron()
     levels = {layer.getName(): layer.getNumber() for layer in tech.getLayers()}
     shapes, pins, cuts = read_net(block, net)
@@ -305,6 +305,8 @@ def check_net(block, tech, net, rows, limits, unread, scale, margin):
         keep(layer, density / allowed, text)
         kinds[kind] = max(kinds.get(kind, 0.0), density / allowed)
         over[kind] += density > allowed
+        if detail is not None:
+            detail.wire(layer, kind, density / allowed, text, start, end)
 
     # via records against the cut arrays that they stand for
     for (bottom, top), records in vias.items():
@@ -326,9 +328,11 @@ def check_net(block, tech, net, rows, limits, unread, scale, margin):
             density = scale * current * 1e3 / (area / units / units)
             per_cut = density * area / count / units / units * 1e3
             per_cut_allowed = allowed * area / count / units / units * 1e3
-            keep(cut, density / allowed,
-                 f"{per_cut:.3g} of {per_cut_allowed:.3g} uA a cut, {count} cuts of {', '.join(sorted(names))}, "
-                 f"{place(units, box[:2], box[2:])}")
+            text = (f"{per_cut:.3g} of {per_cut_allowed:.3g} uA a cut, {count} cuts of {', '.join(sorted(names))}, "
+                    f"{place(units, box[:2], box[2:])}")
+            keep(cut, density / allowed, text)
+            if detail is not None:
+                detail.via(cut, names, density / allowed, text, box)
     return worst, kinds, over, unmatched, counts
 
 

@@ -34,6 +34,7 @@ step scan-sim bash tests/scan/run.sh "$results/6_final.odb" build/scan/final
 step fourstate make fourstate
 step current-density make current-density
 step peak-power make peak-power
+step power-report make power-report
 step timing make timing TIMING_DATABASE=6_final.odb NUM_CORES="$jobs"
 
 steps_done

@@ -8,7 +8,7 @@ fourstate:
 ledger-long:
 	NUM_CORES=$(NUM_CORES) bash tests/ledger_long/run.sh rtl $(TESTS_OUT)/ledger_long
 
-.PHONY: current-density peak-power
+.PHONY: current-density peak-power power-report
 
 # both read the outputs of make signoff
 current-density:
@@ -16,6 +16,10 @@ current-density:
 
 peak-power:
 	python3 scripts/peak_power.py $(SIGNOFF_OUT)/full/report.json
+
+# the power-integrity record of the same run
+power-report:
+	openroad -exit -no_splash -python scripts/power_report.py $(FLOW_RESULTS)/6_final.odb $(SIGNOFF_OUT)/full build/power
 
 .PHONY: scan-sim
 
