@@ -526,7 +526,7 @@ def main():
 
     # heading
     run = args.run or report.get("name", "unnamed")
-    lines = [f"power integrity of run {run}", "",
+    lines = [f"power integrity of run {run}, written by scripts/power_report.py (make power-report)", "",
              f"database   {args.database}",
              f"sign-off   {args.signoff}, verdict {report.get('verdict', '?')}"]
     if workload:
