@@ -9,13 +9,15 @@ designer needs beyond the pin functions, which are specified in the
 interface document (Luapula-FDBAQ interface) and are not repeated here.
 
 Each measured figure names the run that made it, in the form (run
-seventh-pass) or in a Run column. The runs are listed in the run table of
+ninth-pass) or in a Run column. The runs are listed in the run table of
 the run records (Runs). Measured figures come from sign-off analysis and
 simulation, and nothing has been measured on silicon. Figures without a
 run are values of the plan, the constraints or the kit's libraries, or
-are derived as stated where they appear. The chip is not signed off.
-Sign-off ended SIGNOFF OPEN in run seventh-pass, and the misses are listed
-under Limits and open items.
+are derived as stated where they appear. The chip is not signed off. In
+run ninth-pass every sign-off check passed except two. The hand-off views
+rebuilt from the run's database differed from the committed ones, which
+have since been replaced by them, and the kit DRC's fill-coverage rules
+are open (Limits and open items).
 
 Supplies
 --------
@@ -82,33 +84,85 @@ as data in ``flow/pad_map.txt``.
      - Value
      - Run
    * - Core power at sign-off's workload, pads excluded
-     - 73.15 mW
-     - seventh-pass
+     - 74.74 mW
+     - ninth-pass
    * - Core current in each of VDD and VSS at 1.2 V
-     - 60.96 mA
-     - seventh-pass
+     - 62.28 mA
+     - ninth-pass
    * - Core current at 1.25 times the workload, the grid's design point
-     - 76.20 mA
-     - seventh-pass
+     - 77.85 mA
+     - ninth-pass
    * - Power with the pads
-     - 139.94 mW
-     - seventh-pass
-   * - Static IR drop, fed at the supply pads
-     - 0.26% (3.13 mV) on VDD, 0.30% (3.63 mV) on VSS
-     - seventh-pass
+     - 141.51 mW
+     - ninth-pass
+   * - Static IR drop at the workload, fed at the supply pads
+     - 0.245% (2.93 mV) on VDD, 0.271% (3.25 mV) on VSS
+     - ninth-pass
+   * - Static IR drop at 1.25 times the workload
+     - 0.306% (3.67 mV) on VDD, 0.339% (4.07 mV) on VSS
+     - ninth-pass
+   * - Highest DC current density at 1.25 times the workload
+     - 0.858 of the bound in the VSS via stacks from the Metal1 rails
+       (Via1 to Via4), 0.723 in the VSS Via4 arrays under the Metal5
+       straps
+     - ninth-pass
 
 The plan provides for 83 mA a rail (104 mA at 1.25 times) in the core, and
-sign-off's limit for static drop is 1.6% at the workload. The pads take the
-difference between the two power figures, 66.79 mW (run seventh-pass). The kit's pad libraries give a pad's power for both of its
-supplies together, and the IOVDD current has not been reported
-separately.
+sign-off's limit for static drop is 1.6% at the workload. The bound for
+current density is 70% of the limits in the kit's LEF. The pads take the
+difference between the two power figures, 66.77 mW (run ninth-pass). The
+kit's pad libraries give a pad's power for both of its supplies together,
+and the IOVDD current has not been reported separately.
+
+The power-integrity record of run ninth-pass gives the current of each
+core supply pad. The five pads of a rail share the rail's current
+unevenly, and the north VDD pad carries the most, 29% of it.
+
+.. list-table:: Core supply pad currents (run ninth-pass)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Pair
+     - VDD at the workload
+     - VDD at 1.25 times
+     - VSS at the workload
+     - VSS at 1.25 times
+   * - south
+     - 13.32 mA
+     - 16.65 mA
+     - 14.18 mA
+     - 17.72 mA
+   * - west, after ``rx_i1[7]``
+     - 9.51 mA
+     - 11.89 mA
+     - 10.20 mA
+     - 12.75 mA
+   * - west, after ``rx_q1[7]``
+     - 12.82 mA
+     - 16.03 mA
+     - 14.04 mA
+     - 17.54 mA
+   * - north
+     - 18.22 mA
+     - 22.78 mA
+     - 13.21 mA
+     - 16.51 mA
+   * - east
+     - 8.41 mA
+     - 10.51 mA
+     - 10.66 mA
+     - 13.33 mA
+
+Each pad's connection to the core ring (its metal, the bond pad, the
+straps to the ring and their vias) reaches at most 0.095 of the
+current-density bound at 1.25 times the workload (run ninth-pass).
 
 Pads and board load
 -------------------
 
 The pads stand at an 80 um pitch with 70 um bond pads. The north-east
 corner of the ring faces the core's keep-out and holds I/O fillers only.
-The die of run seventh-pass is 2,464 um square (6.07 mm2).
+The die of run ninth-pass is 2,468 um square (6.09 mm2).
 
 .. list-table:: Signal pads
    :header-rows: 1
@@ -137,8 +191,9 @@ The die of run seventh-pass is 2,464 um square (6.07 mm2).
 
 The constraints put a board load of 10 pF on each output. This load is
 above the output pads' capacitance limit in the kit's libraries but inside
-their delay tables. Sign-off therefore excepts the pad pins from its
-capacitance check and times the outputs at 10 pF. The output timing below
+their delay tables. Sign-off therefore holds the load on the 20 output pad
+pins to the range of their delay tables instead of that limit, leaves their
+slew unjudged and times the outputs at 10 pF. The output timing below
 holds for that load, and a heavier load has not been analysed. The
 constraints model each input as driven by the kit's ``sg13g2_buf_4`` cell,
 and input edges slower than that cell's have not been analysed either.
@@ -278,22 +333,22 @@ chip is timed to deliver.
      - Value
      - Run
    * - Receive inputs, worst ``rx_clk`` setup path (an input) at slow
-     - +1.186 ns in the flow's extracted view after the ECO; met at
-       sign-off in every mode and corner
-     - sixth-pass, seventh-pass
+     - +1.203 ns (``rx_i0[5]``) in the flow's extracted view after the
+       ECO, and met at sign-off in every mode and corner
+     - ninth-pass
    * - Receive inputs, hold at fast
      - met at sign-off in every mode
-     - seventh-pass
+     - ninth-pass
    * - Downlink outputs, output setup at slow
-     - +0.177 ns
-     - seventh-pass
+     - +0.596 ns (``dl_data[13]``)
+     - ninth-pass
    * - Downlink outputs, output hold at fast
-     - +0.058 ns
-     - seventh-pass
+     - +0.071 ns (``dl_data[11]``)
+     - ninth-pass
    * - Lag of the data muxes' select behind the ``dl_fclk`` mux's select
-     - at least 2.832 ns at slow, 0.107 ns from mux to mux; at least
-       1.202 ns at fast, 0.064 ns from mux to mux
-     - seventh-pass
+     - at least 2.537 ns at slow, 0.374 ns from mux to mux, and at least
+       1.025 ns at fast, 0.171 ns from mux to mux
+     - ninth-pass
 
 The select lag is measured at the muxes inside the ring, not at the pins,
 and shows how long after the forwarded edge a beat changes there.
@@ -362,8 +417,10 @@ elements and 1,024 for each of the four two-operation elements, one access
 a cycle. The 256-word SRAMs take part in the first 256 addresses of each
 element, and the 512-word banks set the length. The interface rounds the
 total to about 10,260 cycles, and the bench allows 200 us. No run records
-the duration as measured. Gate-level simulation of BIST, with a fault
-placed in each SRAM in turn, passed on the final netlist (run seventh-pass).
+the duration as measured. Gate-level simulation of BIST on the final
+netlist, with a fault placed in each SRAM in turn, found every fault and
+ended with ``bist_fail`` clear when no fault was placed (run ninth-pass,
+see Memory BIST on the final netlist in the run records).
 
 Scan test
 ---------
@@ -380,14 +437,14 @@ from one layout to the next.
      - Scan in
      - Clock
      - Scan out
-     - Flops (run first-pass)
-     - Shift cycles (run first-pass)
+     - Flops (run ninth-pass)
+     - Shift cycles (run ninth-pass)
    * - 0 to 5
      - ``rx_i0[0]`` to ``rx_i0[5]``
      - ``clk``
      - ``dl_data[0]`` to ``dl_data[5]``
-     - 1,141 in five chains, 1,142 in one
-     - 1,141 and 1,142
+     - 1,173 in chains 0, 2 and 4, 1,172 in chains 1, 3 and 5
+     - 1,173 and 1,172
    * - 6
      - ``rx_i0[6]``
      - ``rx_clk``
@@ -401,11 +458,11 @@ from one layout to the next.
      - 104, the 17 falling-edge flops first
      - 103
 
-The chains held 7,538 scan flops in run first-pass. The scan shift
-simulation of run seventh-pass passed on all eight chains with the same
-lengths (1,142, five of 1,141, 587 and 104). The trace of ``make scan-sim`` on the
-delivered database gives the length, shift cycles and inversion of each
-chain, and a tester must take them from there. A shift runs as follows:
+The chains held 7,726 scan flops in run ninth-pass, and no chain inverts
+its data. The scan shift simulation of that run passed on all eight
+chains. The trace of ``make scan-sim`` on the delivered database gives the
+length, shift cycles and inversion of each chain, and a tester must take
+them from there. A shift runs as follows:
 
 #. Set ``test_mode`` and ``scan_en`` high and ``bist_en`` low, and drive
    ``clk``, ``rx_clk`` and ``dl_clk`` from one 40 ns (25 MHz) tester clock
@@ -418,7 +475,7 @@ chain, and a tester must take them from there. A shift runs as follows:
 #. Apply each scan-in bit on ``rx_i0`` within 12 ns after a rising edge
    (the bench uses 10 ns) and strobe ``dl_data[7:0]`` in the last 12 ns
    before the next rising edge (the bench uses 35 ns).
-#. Shift for the longest chain's cycle count, 1,142 in run first-pass.
+#. Shift for the longest chain's cycle count, 1,173 in run ninth-pass.
 
 In ``test_mode`` the downlink output muxes are bypassed, so
 ``dl_data[7:0]`` carry the scan outputs on the rising-edge output
@@ -430,10 +487,13 @@ only.
 Limits and open items
 ---------------------
 
-The sign-off misses below stand with their causes in sign-off's pending
-list (``signoff/pending``). Setup at the slow corner misses by 0.0015 ns
-in func, so the 120 MHz core clock is met at typical and fast and all but
-met at slow.
+In run ninth-pass the 120 MHz core clock is met at every corner, with a
+setup slack of +1.087 ns at slow on the core's own paths, and setup in
+scan shift is met with +0.865 ns. No pin is over its slew or capacitance
+limit, the clock slew is at most 125.4 ps against 150 ps at typical, and
+no net breaks an antenna rule. The current density is given under
+Supplies. The kit DRC's fill coverage is sign-off's only open check, and
+it stands with its cause in sign-off's pending list (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -442,34 +502,15 @@ met at slow.
    * - Item
      - Figure
      - Run
-   * - Core setup at 120 MHz, func and mbist
-     - -0.0015 ns at slow on 4 of 16,122 endpoints (BIST data into channel
-       0's block buffer), met at typical and fast
-     - seventh-pass
-   * - Setup in scan shift
-     - -0.062 ns at slow on 7 endpoints, ``rst_n`` into the downlink FIFO
-     - seventh-pass
-   * - Slew and capacitance
-     - 75 pins over slew and 1 over capacitance at slow, 9 over slew at
-       fast; the banks' ``A_BIST_EN`` at 3.13 ns against 1.0 ns
-     - seventh-pass
-   * - Clock slew
-     - 242.4 ps against 150 ps at typical on 4 clock pins of one collar
-     - seventh-pass
-   * - Antenna
-     - 2 nets, ratios 226.5 and 232.0 against 200
-     - seventh-pass
    * - DRC fill coverage
-     - Metal2 to Metal5 (M2Fil.h to M5Fil.h) in 21 of the 800 um windows
-       over the SRAM columns
-     - seventh-pass
-   * - DC current density
-     - up to 1.571 times the bound in 6 VSS Via4 arrays under the Metal5
-       straps over bank 0, 1.151 in 2 rail-to-ring Via1 arrays
-     - seventh-pass
+     - Metal2 to Metal5 under 25% (M2Fil.h to M5Fil.h) in 800 um windows,
+       7 on Metal2, 4 on Metal3, 4 on Metal4 and 1 on Metal5, as the kit's
+       filler puts nothing inside the SRAMs and leaves gaps between routed
+       wires
+     - ninth-pass
    * - IOVDD current
      - not reported separately (Supplies)
-     - seventh-pass
+     - ninth-pass
    * - BIST duration
      - derived from the RTL, not measured (Memory BIST)
      -

@@ -237,3 +237,12 @@ standard-cell utilization of the core, macros included.
      - 0 router; kit deck 4 fill rules
      - 57.1% placed
      - Eighth pass: every timing class met
+   * - ninth-pass
+     - ``make signoff`` from a clean checkout (7d3e8e7): ECO slew sizing, 6 um Metal5 straps over the SRAMs
+     - setup +0.865 (shift, slow); 0 slew pins
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0 router; kit deck 4 fill rules, 16 windows
+     - 57.1% placed, 59.9% routed
+     - Ninth pass: slew and current density closed
