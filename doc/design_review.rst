@@ -238,10 +238,12 @@ again by reading, against the area, current and timing budgets.
        30 um apart, from the hottest stack's current, and a partial
        blockage admits other logic to 40% of a channel during global
        placement. Clock buffers are not yet kept out of the channel rows.
-     - floorplan check ``bank_channel_*_density``, 43.0% and 45.8%
-       placed against 48.6% (run seventh-pass); ``make current-density``,
-       rail stacks at 0.519 of their bound, but the Via4 arrays under the
-       SRAMs' Metal5 straps at 1.571 (run seventh-pass, open)
+     - floorplan check ``bank_channel_*_density``, 45.2% and 47.9%
+       placed against 48.6%, 53.5% and 58.7% in the final database
+       against 70% (run ninth-pass); ``make current-density``, 0.858 of
+       the bound at worst, a rail stack, and 0.723 in the Via4 arrays
+       under the SRAMs' 6 um Metal5 straps (run ninth-pass). Clock
+       buffers in the channel rows are still allowed (open)
    * - FR-2
      - Nothing kept the SRAM read-data, write-data and address registers
        at their pins. A read-data register at the channel's west mouth
@@ -253,10 +255,10 @@ again by reading, against the area, current and timing budgets.
        the rows nearest that pin, at half the rows' width, so that the
        hold cells fit beside them. Registers shared by several macros
        (the BIST broadcasts) are left to the placer.
-     - floorplan check ``sram_output_wires``, 104.0 um routed against
-       340 um, and no SRAM output over its capacitance limit at sign-off
-       (run seventh-pass); the shared BIST inputs are still over their
-       slew limits (open)
+     - floorplan check ``sram_output_wires``, 129.0 um routed against
+       340 um, and no SRAM pin over its slew or capacitance limit at
+       sign-off (run ninth-pass), the BIST inputs after the ECO's driver
+       sizing
    * - FR-3
      - The east data pads sit about 1.9 mm of route from the forwarded
        clock's mux. The fifth pass measured a select lag of 2.772 to
@@ -267,6 +269,6 @@ again by reading, against the area, current and timing budgets.
        the common ones in ``flow/select_tree.tcl`` and fed from the
        ``dl_clk`` leaf of its own rising-edge output registers, so that
        its lag differs from the north group's by tree skew only.
-     - ``make timing`` select lag of every output mux, 2.832 ns at slow
-       and 1.202 ns at fast, 0.107 and 0.064 ns from mux to mux, and
-       sign-off's output setup, +0.177 ns (run seventh-pass)
+     - ``make timing`` select lag of every output mux, 2.537 ns at slow
+       and 1.025 ns at fast, 0.374 and 0.171 ns from mux to mux, and
+       sign-off's output setup, +0.596 ns (run ninth-pass)
