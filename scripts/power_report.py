@@ -5,15 +5,14 @@ import json
 import math
 import os
 import re
-import struct
 import sys
-import zlib
 
 import numpy
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import current_density  # noqa: E402
+from placement_picture import write_png  # noqa: E402
 
 RAILS = ("VDD", "VSS")
 PAD_MASTERS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
@@ -324,20 +323,6 @@ def frame(pixels, box, tint):
     pixels[y1 - 1, x0:x1] = tint
     pixels[y0:y1, x0] = tint
     pixels[y0:y1, x1 - 1] = tint
-
-
-def write_png(path, pixels):
-    height, width, _ = pixels.shape
-    raw = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-    with open(path, "wb") as picture:
-        picture.write(b"\x89PNG\r\n\x1a\n")
-        picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        picture.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        picture.write(chunk(b"IEND", b""))
 
 
 def drop_map(path, block, rails, caption):
