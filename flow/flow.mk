@@ -54,7 +54,10 @@ $(ECO_ODB): $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 # the seal ring and the kit's metal fill come from the kit's own scripts; the metal fill is kept
-# out of the keep-out by markers, and Activ is filled by a script of our own
+# out of the keep-out by markers. The kit's squares need a clear 5 to 6 um pitch cell, which the
+# routed rows rarely have, and left Metal2 to Metal5 under 25% in up to 22 of the 800 um windows
+# (runs seventh-pass to ninth-pass), so a step of our own adds narrower rectangles in the windows
+# under 30%. Activ is filled by a script of our own too
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 gds: eco
@@ -68,8 +71,10 @@ gds: eco
 	  -rd input=$(FLOW_RESULTS)/6_2_sealed.gds -rd output=$(FLOW_RESULTS)/6_3_marked.gds; \
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_RESULTS)/6_4_metal_fill.gds -rd no_activ \
 	  $(FLOW_RESULTS)/6_3_marked.gds; \
+	$(KLAYOUT_KIT) -r flow/gds_fill.py -rd step=metal -rd keepout=$$keepout \
+	  -rd input=$(FLOW_RESULTS)/6_4_metal_fill.gds -rd output=$(FLOW_RESULTS)/6_5_metal_fill.gds; \
 	$(KLAYOUT_KIT) -r flow/gds_fill.py -rd step=active -rd keepout=$$keepout \
-	  -rd input=$(FLOW_RESULTS)/6_4_metal_fill.gds -rd output=$(FLOW_RESULTS)/6_final.gds
+	  -rd input=$(FLOW_RESULTS)/6_5_metal_fill.gds -rd output=$(FLOW_RESULTS)/6_final.gds
 
 # worst paths, port-register skew and the output muxes' select lag of each mode at each corner,
 # one session for each as sign-off reads them

@@ -57,6 +57,180 @@ elif step == "active":
     top.shapes(layout.layer(5, 22)).insert(poly)
     print(f"gatpoly fill: {poly.count()} squares, {poly.area() * dbu * dbu / 1e6:.3f} mm2")
 
+# Metal1 to Metal5 fill where the kit's fill leaves an 800 um window of the density rule below the
+# target: the kit draws a square only where its whole 5 or 6 um pitch cell lies 0.42 um clear of
+# metal, which routed rows and the straps over the SRAMs rarely leave
+elif step == "metal":
+
+    # MnFil.b and c, a1, a2 and d
+    space = round(0.42 / dbu)
+    narrowest = round(1.0 / dbu)
+    widest = round(5.0 / dbu)
+    trans_space = round(1.0 / dbu)
+    grid = round(0.005 / dbu)
+
+    # MnFil.h asks for 25 %; short windows are filled to 30 % to leave a margin
+    target = 0.3
+
+    # band lengths and offsets; the second 5 um bands stand half a pitch off the first
+    passes = [("vertical", 5.0, 0.0), ("horizontal", 5.0, 0.0), ("vertical", 5.0, 2.71), ("horizontal", 5.0, 2.71),
+              ("vertical", 2.29, 0.0), ("horizontal", 2.29, 0.0), ("vertical", 1.0, 0.0), ("horizontal", 1.0, 0.0)]
+
+    # Metal and fill are merged and sized through the hierarchy, which takes a third of the time
+    # of doing it flat, and then drawn flat into a scratch layout from which each tile reads its part
+    store = pya.DeepShapeStore()
+    store.threads = 2
+    scratch = pya.Layout()
+    scratch.dbu = dbu
+    sheet = scratch.create_cell("sheet")
+
+    def shapes(number, datatype, box=None, deep=False):
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            return pya.Region()
+        if deep:
+            return pya.Region(top.begin_shapes_rec(index), store)
+        if box is None:
+            return pya.Region(top.begin_shapes_rec(index))
+        return pya.Region(top.begin_shapes_rec_overlapping(index, box))
+
+    def to_scratch(region, number, datatype):
+        region.break_polygons(64, 0)
+        region.flatten()
+        sheet.shapes(scratch.layer(number, datatype)).insert(region)
+        return scratch.layer(number, datatype)
+
+    # windows as the kit's density deck lays them: 800 um at a 400 um step from the chip's lower
+    # left corner, and a last row and column that end on the chip's edge
+    span = round(800 / dbu)
+    stride = round(400 / dbu)
+
+    def origins(low, length):
+        count = max(1 + (length - span) // stride, 1)
+        values = [low + index * stride for index in range(count)]
+        if length > span + (count - 1) * stride:
+            values.append(low + length - span)
+        return values
+
+    def bands(box, length, phase, vertical):
+        result = pya.Region()
+        pitch = length + space
+        start = box.bottom if vertical else box.left
+        end = box.top if vertical else box.right
+        position = (start - phase) // pitch * pitch + phase
+        while position < end:
+            if vertical:
+                result.insert(pya.Box(box.left, position, box.right, position + length))
+            else:
+                result.insert(pya.Box(position, box.bottom, position + length, box.top))
+            position += pitch
+        return result
+
+    # chip outline
+    chip = shapes(189, 0)
+    if chip.is_empty():
+        chip = shapes(39, 4)
+    chip = top.bbox() if chip.is_empty() else chip.bbox()
+    inside = shapes(39, 0).holes()
+    if inside.is_empty():
+        raise RuntimeError("no seal ring in " + input)
+
+    # windows, the cells between their edges, and tiles of at most 200 um in each cell
+    columns = origins(chip.left, chip.width())
+    rows = origins(chip.bottom, chip.height())
+    windows = [pya.Box(x, y, x + span, y + span) for x in columns for y in rows]
+    xs = sorted({chip.left, chip.right} | {x for start in columns for x in (start, start + span) if chip.left < x < chip.right})
+    ys = sorted({chip.bottom, chip.top} | {y for start in rows for y in (start, start + span) if chip.bottom < y < chip.top})
+    cells = [pya.Box(x0, y0, x1, y1) for x0, x1 in zip(xs, xs[1:]) for y0, y1 in zip(ys, ys[1:])]
+    members = [[index for index, cell in enumerate(cells) if window.contains(cell.center())] for window in windows]
+    areas = [(pya.Region(window) & pya.Region(chip)).area() for window in windows]
+    tiles = []
+    for index, cell in enumerate(cells):
+        count_x = -(-cell.width() // round(200 / dbu))
+        count_y = -(-cell.height() // round(200 / dbu))
+        for i in range(count_x):
+            for j in range(count_y):
+                tiles.append((index, pya.Box(cell.left + cell.width() * i // count_x, cell.bottom + cell.height() * j // count_y,
+                                             cell.left + cell.width() * (i + 1) // count_x, cell.bottom + cell.height() * (j + 1) // count_y)))
+
+    for number in (8, 10, 30, 50, 67):
+
+        # coverage before, as the deck counts it
+        metal = shapes(number, 0, deep=True) + shapes(number, 22, deep=True)
+        slits = shapes(number, 24, deep=True)
+        drawn = to_scratch(metal.merged() if slits.is_empty() else metal - slits, number, 0)
+        covered = [0] * len(cells)
+        for index, box in tiles:
+            covered[index] += pya.Region(sheet.begin_shapes_rec_overlapping(drawn, box)).area(box)
+        before = [sum(covered[index] for index in members[window]) / areas[window] for window in range(len(windows))]
+        short = [window for window in range(len(windows)) if before[window] < target]
+        print(f"metal {number} fill: windows at {100 * min(before):.2f} to {100 * max(before):.2f} %, {len(short)} below {100 * target:g} %")
+        if not short:
+            continue
+
+        # Rectangles in the free space of each tile: bands of one length along one axis, and in
+        # each band the runs across it that span the whole band and are 1 um wide or more, split
+        # at 5 um. Tiles keep 0.21 um off their edges, so that the fill of two tiles stays 0.42 um apart
+        clearance = to_scratch(metal.sized(space), number, 1)
+        needed = {index for window in short for index in members[window]}
+        offered = {index: [] for index in needed}
+        for index, box in tiles:
+            if index not in needed:
+                continue
+            reach = box.enlarged(round(1.5 / dbu), round(1.5 / dbu))
+            blocked = pya.Region(sheet.begin_shapes_rec_overlapping(clearance, reach))
+            blocked += shapes(26, 0, reach).sized(trans_space)
+            blocked += shapes(number, 23, reach) + shapes(number, 24, reach) + shapes(160, 0, reach)
+            free = inside & pya.Region(box.enlarged(-space // 2, -space // 2)) - blocked
+            for orientation, length, phase in passes:
+                vertical = orientation == "vertical"
+                length = round(length / dbu)
+                pieces = free & bands(box, length, round(phase / dbu), vertical)
+
+                # Region.sized reads a second integer as the mode, so the one-axis sizes give it too
+                along = length // 2 - 1
+                across = narrowest // 2 - 1
+                if vertical:
+                    runs = pieces.sized(0, -along, 2).sized(0, along, 2).sized(-across, 0, 2).sized(across, 0, 2)
+                else:
+                    runs = pieces.sized(-along, 0, 2).sized(along, 0, 2).sized(0, -across, 2).sized(0, across, 2)
+                runs = (runs & pieces).rectangles()
+                wide = runs.with_bbox_width(widest + 1, None, False) + runs.with_bbox_height(widest + 1, None, False)
+                if not wide.is_empty():
+                    runs = runs - wide + (wide & bands(box, widest, 0, True) & bands(box, widest, 0, False))
+                runs = runs.rectangles().with_bbox_min(narrowest, widest + 1, False).with_bbox_max(narrowest, widest + 1, False)
+                if runs.is_empty():
+                    continue
+                free -= runs.sized(space)
+                offered[index].extend(runs.each())
+
+        # Share of the offered fill that each cell keeps: the most that any short window through
+        # it needs, spread evenly over the window's cells
+        share = {}
+        for window in short:
+            room = sum(polygon.area() for index in members[window] for polygon in offered[index])
+            missing = (target - before[window]) * areas[window]
+            for index in members[window]:
+                share[index] = max(share.get(index, 0.0), min(1.0, missing / room) if room else 1.0)
+
+        # Kept rectangles in their order in the cell, so that the kept share spreads evenly over it;
+        # each is drawn inside the 5 nm grid
+        added = [0] * len(cells)
+        fill = top.shapes(layout.layer(number, 22))
+        for index in needed:
+            seen = 0
+            for polygon in offered[index]:
+                seen += polygon.area()
+                if added[index] + polygon.area() / 2 > share[index] * seen:
+                    continue
+                box = polygon.bbox()
+                box = pya.Box(-(-box.left // grid) * grid, -(-box.bottom // grid) * grid, box.right // grid * grid, box.top // grid * grid)
+                if min(box.width(), box.height()) >= narrowest:
+                    fill.insert(box)
+                    added[index] += box.area()
+        after = [sum(covered[index] + added[index] for index in members[window]) / areas[window] for window in range(len(windows))]
+        print(f"metal {number} fill: {sum(added) * dbu * dbu / 1e6:.3f} mm2 added, windows at {100 * min(after):.2f} to {100 * max(after):.2f} %")
+
 else:
     raise RuntimeError("unknown step " + step)
 
