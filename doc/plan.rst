@@ -531,6 +531,21 @@ their share does not follow the pitch. Their cuts set the density, and a
 database with the same power has its worst Via4 at 0.748 of the bound, a
 rail stack's, and the SRAM arrays below it (commit 9c766d7).
 
+Metal fill
+----------
+
+The kit's metal filler places a 4 um square only where a whole 5 um
+(Metal1 and Metal2) or 6 um (Metal3 to Metal5) pitch cell lies 0.42 um
+clear of metal, and a 1 um square elsewhere. Between routed wires such
+cells are rare, so the standard-cell area kept only 1% to 10% of fill and
+Metal2 to Metal5 stayed under the deck's 25% in up to 22 of the 800 um
+windows (runs seventh-pass to ninth-pass), although 32% to 60% of that
+area was still free. The flow's own step after the kit's filler
+(``flow/gds_fill.py``, step ``metal``) fills the free space of every
+window under 30% with rectangles 1 to 5 um wide, 0.42 um from metal and
+from other fill and 1 um from the SRAMs, up to 30%. On the eighth pass's
+layout every window then reached 30.0% and the kit's density deck passed.
+
 Timing budget
 -------------
 

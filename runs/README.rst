@@ -243,6 +243,6 @@ standard-cell utilization of the core, macros included.
      - 0
      - +0.071 (fast)
      - 0
-     - 0 router; kit deck 4 fill rules, 16 windows
+     - 0 router; kit deck clean with the fill step (db3397b), 16 fill windows without it
      - 57.1% placed, 59.9% routed
-     - Ninth pass: slew and current density closed
+     - Ninth pass: SIGNOFF PASS
