@@ -7,40 +7,46 @@ samples at one of five rates with a flexible dynamic block-adaptive
 quantizer, and sends the coded blocks as packets over a 16-bit DDR downlink.
 The core runs at 120 MHz with ten SRAMs inside a ring of 75 pads.
 
-<img src="runs/seventh_pass.png" width="420" alt="routed, sealed and filled chip of the seventh pass: SRAMs dark, cells green, TopMetal straps and pads in colour, the keep-out hatched">
+<img src="runs/ninth_pass.png" width="420" alt="routed, sealed and filled chip of the ninth pass: SRAMs dark, cells green, TopMetal straps and pads in colour, the keep-out hatched">
 
-The design is **not signed off**. The seventh pass (`runs/seventh_pass.rst`)
-ran `make signoff` from a clean checkout of 977a45c through every stage to a
-sealed and filled GDS, the hand-off views and the project's own checks, on
-the floorplan that follows the data flow (`doc/plan.rst`, Floorplan): the
-banks stand in one column of facing pairs at the south-east, the 256x32
-macros in a column on the west edge, and no macro row crosses the core.
-Sign-off, run again on that database at 780b1e0 after a pending row was
-restored, ended SIGNOFF OPEN with every miss on `signoff/pending`. Setup
-misses by 0.0015 ns in func and mbist and by 0.062 ns in shift at slow;
-hold, recovery, removal and output setup are met in every mode and corner.
-Slew on the SRAMs' BIST inputs, clock slew on one collar, 2 antenna nets,
-the kit's fill-coverage rules in 21 windows and current density in the
-Via4 arrays under the SRAMs' Metal5 straps are open. The RTL is frozen
-(see below).
+The design is **signed off**: SIGNOFF PASS with an empty pending list, in
+every mode and corner. The ninth pass (`runs/ninth_pass.rst`) ran `make
+signoff` from a clean checkout of 7d3e8e7 through every stage to a sealed
+and filled GDS, the hand-off views and the project's own checks; its GDS
+stage was then redone at db3397b with the metal fill step of our own, and
+the sign-off on that layout ended SIGNOFF PASS with 29 checks passing.
+Every timing check is met, no pin is over its slew or capacitance limit,
+no net breaks an antenna rule, DRC and LVS are clean, static drop is
+0.27% and current density 0.858 of the project's bound.
+
+**Release 1.0 is commit db3397b** (`runs/release_1_0.rst`): `signoff run
+--release` on its layout ended SIGNOFF PASS with 30 checks passing, the
+release bars included, and `make signoff` from a clean checkout of it
+ended SIGNOFF PASS with the same recorded figures.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | setup -0.0015 ns in func and mbist (4 endpoints) and -0.062 ns in shift (7) at slow, met at typical (+2.403 ns) and fast; recovery +4.540 ns, removal +0.224 ns (fifth pass -4.207 ns on 547) | seventh-pass, 977a45c |
-| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup +0.177 ns at slow, output hold +0.058 ns at fast; select lag 2.832 ns at slow and 1.202 ns at fast, 0.107 and 0.064 ns from mux to mux | seventh-pass, 977a45c |
-| Receive inputs | 4.5 ns of 10 ns | met in every mode and corner at sign-off; the worst `rx_clk` input path +1.186 ns at slow in the ECO's extracted view; port registers within 0.071 ns of their mean clock | seventh-pass, sixth-pass |
-| Hold, slow and fast corners | no violation | met: +0.368 ns at slow, +0.058 ns at fast (output hold), +0.123 ns inside the core | seventh-pass, 977a45c |
-| Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | seventh-pass (sign-off bench) |
-| Size | about 31,000 cells | 36,475 logic cells, 47,154 with buffers; 51,192 placed with the tree, repair and diodes | seventh-pass |
-| Starting utilization | 53%, square die, near pad-limited | 56.8% placed, 59.6% routed; core 1,754 um, die 2,464 um square (6.07 mm2 against the 6.2 mm2 goal) with a 35 um ring space; the pads alone need a 1,736 um core | seventh-pass |
-| Routability | no global-route overflow | 0 overflow (Metal2 26.9%, Metal3 25.8%), 0 router markers after the detailed route and the ECO | seventh-pass |
-| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | 0.26% (3.13 mV) on VDD, 0.30% (3.63 mV) on VSS, fed at the supply pads | seventh-pass |
-| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 139.94 mW with pads, 73.15 mW without; 60.96 mA a rail, 76.20 mA at 1.25 times | seventh-pass (`make peak-power`) |
-| DC current density | at most 70% of the LEF limit | 1.571 times the bound in 6 VSS Via4 arrays under the Metal5 straps over bank 0 and 1.151 in 2 VSS rail-to-ring Via1 arrays; rail stacks, straps, rings and pads within it (fifth pass 1.748 in a rail stack) | seventh-pass (`make current-density`) |
-| RTL coverage | 90% of lines and branches | 99.7% lines, 96.5% branches, the design's own bench | seventh-pass (sign-off coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20), the design's own bench, which binds at a release | seventh-pass (sign-off mutants) |
+| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | met: setup +1.087 ns in func and mbist and +0.865 ns in shift at slow, +2.578 ns at typical, +3.647 ns at fast; recovery +4.101 ns, removal +0.186 ns | ninth-pass, 7d3e8e7 |
+| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup +0.596 ns at slow, output hold +0.071 ns at fast; select lag 2.537 ns at slow and 1.025 ns at fast, 0.374 and 0.171 ns from mux to mux | ninth-pass, 7d3e8e7 |
+| Receive inputs | 4.5 ns of 10 ns | met in every mode and corner (the worst `rx_clk` input path +2.779 ns at typical); port registers within 0.022 ns of their mean clock at typical | ninth-pass, 7d3e8e7 |
+| Hold, slow and fast corners | no violation | met: +0.328 ns at slow, +0.071 ns at fast (output hold), +0.121 ns inside the core | ninth-pass, 7d3e8e7 |
+| Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | ninth-pass (sign-off bench) |
+| Size | about 31,000 cells | 36,505 logic cells, 47,162 with buffers; 51,436 placed with the tree, repair and diodes | ninth-pass |
+| Starting utilization | 53%, square die, near pad-limited | 57.1% placed, 59.9% routed; core 1,757 um, die 2,468 um square (6.09 mm2 against the 6.2 mm2 goal) | ninth-pass |
+| Routability | no global-route overflow | 0 overflow (Metal2 26.4%, Metal3 25.9%), 0 router markers after the detailed route and the ECO | ninth-pass |
+| Electrical | Liberty slew, capacitance and fanout limits | 0 pins over at every corner in every mode (pads' board load excepted) | ninth-pass |
+| Clock slew | at most 150 ps at typical | 125.4 ps, 0 of 7,726 pins over | ninth-pass |
+| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | 0.245% (2.93 mV) on VDD, 0.271% (3.25 mV) on VSS at the workload; 0.306% and 0.339% at 1.25 times | ninth-pass (`runs/power_integrity.txt`) |
+| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 141.51 mW with pads, 74.74 mW without; 62.28 mA a rail, 77.85 mA at 1.25 times; core pads 8.4 to 18.2 mA on VDD and 10.2 to 14.2 mA on VSS | ninth-pass (`make peak-power`, `make power-report`) |
+| DC current density | at most 70% of the LEF limit at 1.25 times peak | 0.858 of that bound at worst (a VSS rail stack's Via1); SRAM Via4 arrays 0.723, straps, rings and pad connections below 0.1 | ninth-pass (`make current-density`) |
+| Antenna | no net over the kit's ratios | 0 nets | ninth-pass |
+| DRC | the kit's deck clean | clean with the metal fill step (every 800 um window at 30.0% or more on Metal2 to Metal5); with the kit's fill alone 16 windows were under 25% | ninth-pass, GDS stage at db3397b |
+| LVS | clean | 24 of 24 items; 237,243 instances, 48,912 nets and 65 ports compared | ninth-pass |
+| Memory BIST, final netlist | a fault in each SRAM found | 10 of 10 SRAMs, fault-free runs clean (`runs/bist.rst`) | ninth-pass (sign-off gatesim) |
+| RTL coverage | 90% of lines and branches | 99.7% lines, 96.5% branches, the design's own bench | ninth-pass (sign-off coverage) |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20), the design's own bench, which binds at a release | ninth-pass (sign-off mutants) |
 
 The chip is one flat level: there is no hardened block, so sign-off's
 timing is the flat timing of the whole chip and the `levels` check has no
@@ -81,21 +87,25 @@ were not reached: channel 1's ring drop alone, and a packer FIFO write in
 a cycle where a push and a pop meet with three entries held, which no
 case file brings about. Control survivors are 96, 105 and 109.
 
-Open, each listed in `signoff/pending` with its figure and in
-`runs/seventh_pass.rst`: setup by 0.0015 ns in func and 0.062 ns in shift
-at slow; slew at the SRAMs' BIST inputs, above all the four banks'
-`A_BIST_EN` at 3.13 ns against 1.0 ns from one shared register; clock slew
-of 242.4 ps on 4 pins of one collar; 2 antenna nets; the kit deck's
-fill coverage in 21 windows over the SRAM columns; and the project's
-current-density check. The BIST broadcast registers serve several macros,
-so they are not fixed beside the pins, and the placer spread one collar
-as far as the bank column: that is the cause behind the setup, slew and
-clock-slew misses. The Metal5 straps over the SRAMs stand at 20 um from
-9305717 for the Via4 arrays; that grid has been taken to global route only
-(run cand-c). The top routing layer is no longer bounded by the locked
-limits, since the chip's ports are its bond pads on TopMetal2; the
-floorplan check's `signal_wires` item holds the rule that no signal is
-routed above Metal5, and it passes on the final database.
+The ninth pass closed every timing class in every mode and corner, the
+electrical limits, clock slew, antennas, DRC, LVS, static drop and the
+project's current-density check, with the
+project's own checks passing (ECO marker, global-route overflow, the
+floorplan and scan check of the placed and the final database, scan
+shift simulation, four-state run, current density, peak power, timing
+reports). The hand-off views are built by `make views` and the small ones
+are committed in `views/`.
+
+Nothing is on `signoff/pending`. Still open by reading of the revised
+floorplan's review (FR-1 in `doc/design_review.rst`): the clock tree's
+buffers are not kept out of the bank channel rows; the channels' cell
+density is 53.5% and 58.7% against the check's 70%. The kit's extra DRC
+rules are not run by sign-off for a design of this size, and the kit's
+maximal deck's fill rules were run on one 400 um window of the filled
+layout only. The top routing layer is not bounded by the locked limits,
+since the chip's ports are its bond pads on TopMetal2; the floorplan
+check's `signal_wires` item holds the rule that no signal is routed above
+Metal5, and it passes on the final database.
 
 ## Tools
 
@@ -121,9 +131,10 @@ also needs Debian's `rumur`.
 | `make cts`, `make route`, `make eco`, `make gds` | the flow on through the clock tree, routing, the ECO stage on the routed database (`flow/eco.tcl`) and a sealed, filled GDS |
 | `make timing TIMING_DATABASE=6_final.odb` | worst paths, port-register skew and the downlink output muxes' select lag (DR-11), one mode and one corner a session |
 | `make current-density`, `make peak-power` | the project's checks on the full sign-off run's current files and power figures |
+| `make power-report` | the power-integrity record of the full sign-off run: drop per rail with a drop map, current density per layer and via class, each supply pad's current |
 | `make views`, `make pad-map` | the hand-off views of the final database (GDS, netlists, LEF abstract, Liberty and SPEF at three corners, SDC of each mode) in `build/views`, and the pad map checked against the database and `flow/pad_map.txt` |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
-| `make signoff` | from the sources to a sealed, filled GDS and the hand-off views, then the full sign-off run (recording its figures in `runs/signoff.csv`) and the project's own checks on that database: ECO marker, global-route overflow, floorplan and scan check of the placed and of the final database, scan shift simulation, four-state run, current density, peak power, timing reports, layout and placement pictures (about 2 hours 40 minutes on 10 threads) |
+| `make signoff` | from the sources to a sealed, filled GDS and the hand-off views, then the full sign-off run (recording its figures in `runs/signoff.csv`) and the project's own checks on that database: ECO marker, global-route overflow, floorplan and scan check of the placed and of the final database, scan shift simulation, four-state run, current density, peak power, power record, timing reports, layout and placement pictures (80 minutes on 10 threads in run ninth-pass) |
 
 ## Layout of the repository
 
