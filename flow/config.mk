@@ -71,6 +71,10 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_place.tcl
 export SCAN_CHAINS = $(FLOW_SCRIPTS)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# spare clusters on a 200 um grid, more where a row point is over 145 um from every cluster, so
+# that legalization keeps every point within the 150 um that a metal-only fix may reach
+export SPARE_PITCH = 200
+export SPARE_REACH = 145
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
@@ -105,7 +109,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 # after the detailed route one round at most, for what the estimate missed
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect.tcl
+# decap after the global route and its repairs, each gap keeping three sites at both ends
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
+export DECAP_END_SITES = 3
 export SKIP_INCREMENTAL_REPAIR = 0
 # Electrical repair ends at global route, and the routed wires came out longer than its estimate
 # there: 0.617 ns on SRAM address pins that allow 0.38 ns at the fast corner, and 368.7 fF on a

@@ -98,3 +98,11 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+# the die revision's tie cells stay where a metal-only change can find them: the tie fanout repair
+# would put a new tie at each load and drop the tie of the other value, which has none
+foreach inst [$block getInsts] {
+  if {[string match *u_revision* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}

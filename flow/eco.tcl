@@ -30,11 +30,13 @@ proc summary {stage} {
 
 summary "before"
 
-# the downlink select line and the output registers' clock delay cells keep their place; fill and
-# the routed nets that repair leaves alone keep their wires
+# the downlink select line, the output registers' clock delay cells, the spare gates and the die
+# revision's ties keep their place; fill and the routed nets that repair leaves alone keep their wires
 foreach inst [$block getInsts] {
   if {[string match u_core.u_dl_tx.u_select_delay* [$inst getName]] || [string match u_core.u_dl_tx.u_clock_delay_* [$inst getName]]
-      || [string match u_core.u_dl_tx.east_select_delay_* [$inst getName]]} {
+      || [string match u_core.u_dl_tx.east_select_delay_* [$inst getName]]
+      || ([string match spare_* [$inst getName]] && ![string match *_flop_* [$inst getName]])
+      || [string match *u_revision* [$inst getName]]} {
     $inst setDoNotTouch 1
   } else {
     $inst setDoNotTouch 0

@@ -109,6 +109,8 @@ proc snake {runs} {
   return $ordered
 }
 
+source [file dirname [info script]]/spares.tcl
+
 # scan flops, their clock and edge, and every scan enable
 set scan_en [pad_net $block scan_en]
 set flops {}

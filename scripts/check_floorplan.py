@@ -1,5 +1,7 @@
+import collections
 import math
 import os
+import re
 import subprocess
 import sys
 
@@ -38,6 +40,12 @@ REGISTER_LOADS = 2 * 0.0025946
 
 # flops of one clock by which its chains may differ
 CHAIN_SPREAD = 4
+
+# a metal-only fix reaches a spare cluster within this distance of any row
+SPARE_REACH = 150.0
+# rows sampled every fifth row and every 20 um for the spare cells' reach
+SAMPLE_ROWS = 5
+SAMPLE_STEP = 20.0
 
 failures = []
 
@@ -648,6 +656,84 @@ def check_scan(block, settings):
            ", ".join(f"{clock} chains differ by {value}" for clock, value in spread.items()) + f" (at most {CHAIN_SPREAD})")
 
 
+def check_spares(block):
+    clusters = collections.defaultdict(list)
+    for inst in block.getInsts():
+        match = re.match(r"spare_(\d+)_", inst.getName())
+        if match:
+            clusters[int(match.group(1))].append(inst)
+    masters = collections.Counter(inst.getMaster().getName() for cells in clusters.values() for inst in cells)
+    # repair may size a spare flop, which stays a spare flop; gates must keep their size
+    kinds = {cluster: sorted(re.sub(r"_\d+$", "", name) if inst.getMaster().isSequential() else name
+                             for inst in cells for name in [inst.getMaster().getName()])
+             for cluster, cells in clusters.items()}
+    contents = {tuple(kind) for kind in kinds.values()}
+    report("spare_cells", bool(clusters) and len(contents) == 1,
+           f"{len(clusters)} clusters, {sum(masters.values())} cells: "
+           + ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))
+           + ("" if len(contents) <= 1 else f"; clusters differ in content ({len(contents)} kinds)"))
+
+    loose = []
+    for cells in clusters.values():
+        for inst in cells:
+            for term in inst.getITerms():
+                if term.isInputSignal() and term.getMTerm().getName() not in ("CLK", "RESET_B", "SCD", "SCE"):
+                    origin = source(term.getNet()) if term.getNet() else None
+                    if origin is None or not origin.getInst().getName().startswith("spare_") \
+                            or origin.getInst().getMaster().getName() not in ("sg13g2_tiehi", "sg13g2_tielo"):
+                        loose.append(f"{inst.getName()}/{term.getMTerm().getName()}")
+    report("spare_inputs", bool(clusters) and not loose,
+           "every spare gate input is tied by its cluster's tie cells" if not loose else f"{len(loose)} inputs not tied: {', '.join(loose[:5])}")
+
+    centres = []
+    for cells in clusters.values():
+        boxes = [rect(inst.getBBox()) for inst in cells]
+        centres.append((sum((box.xMin() + box.xMax()) / 2 for box in boxes) / len(boxes),
+                        sum((box.yMin() + box.yMax()) / 2 for box in boxes) / len(boxes)))
+    rows = sorted(block.getRows(), key=lambda row: (row.getBBox().yMin(), row.getBBox().xMin()))
+    base = min(row.getBBox().yMin() for row in rows)
+    height = rows[0].getSite().getHeight()
+    step = round(SAMPLE_STEP * block.getDbUnitsPerMicron())
+    worst, where = 0.0, None
+    for row in rows:
+        box = row.getBBox()
+        if (box.yMin() - base) // height % SAMPLE_ROWS:
+            continue
+        for x in range(box.xMin(), box.xMax() + 1, step):
+            y = box.yMin() + height // 2
+            distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+            if distance > worst:
+                worst, where = distance, (x, y)
+    worst_um = microns(block, worst) if centres else math.inf
+    place = f" at ({microns(block, where[0]):.0f}, {microns(block, where[1]):.0f}) um" if where else ""
+    report("spare_reach", bool(centres) and worst_um <= SPARE_REACH,
+           f"the farthest row point{place} is {worst_um:.0f} um from the nearest cluster (at most {SPARE_REACH:g})")
+
+
+def check_revision(block):
+    bits = collections.defaultdict(dict)
+    for inst in block.getInsts():
+        match = re.match(r"(.*u_revision\..*)u_(value|other)$", inst.getName())
+        if match and inst.getMaster().getName() in ("sg13g2_tiehi", "sg13g2_tielo"):
+            bits[match.group(1)][match.group(2)] = inst
+    problems = []
+    for bit, pair in sorted(bits.items()):
+        if set(pair) != {"value", "other"}:
+            problems.append(f"{bit} has {', '.join(pair) or 'no tie'} only")
+            continue
+        value, other = rect(pair["value"].getBBox()), rect(pair["other"].getBBox())
+        if pair["value"].getMaster().getName() == pair["other"].getMaster().getName():
+            problems.append(f"{bit} ties are of one value")
+        if value.yMin() != other.yMin() or (value.xMax() != other.xMin() and other.xMax() != value.xMin()):
+            problems.append(f"{bit} ties do not abut")
+        output = pair["other"].getITerms()
+        if any(term.isOutputSignal() and term.getNet() and loads(term.getNet()) for term in output):
+            problems.append(f"{bit} spare tie drives a load")
+    report("revision_ties", len(bits) == 8 and not problems,
+           f"{len(bits)} die revision bits, each tie abutting its tie of the other value"
+           + (f"; {'; '.join(problems[:4])}" if problems else ""))
+
+
 def main():
     if len(sys.argv) != 3:
         print("usage: openroad -python scripts/check_floorplan.py DATABASE CONFIG")
@@ -676,6 +762,8 @@ def main():
     check_supplies(block)
     check_output_muxes(block, settings)
     check_scan(block, settings)
+    check_spares(block)
+    check_revision(block)
 
     print(f"floorplan check: {len(failures)} failed" + (f" ({', '.join(failures)})" if failures else ""))
     return 1 if failures else 0
