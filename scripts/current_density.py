@@ -8,6 +8,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import BANK  # noqa: E402
+
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BUCKET_UM = 20.0
@@ -336,6 +339,43 @@ def check_net(block, tech, net, rows, limits, unread, scale, margin, detail=None
     return worst, kinds, over, unmatched, counts
 
 
+def bank_channels(block):
+    """The rows between each facing pair of 512x64 banks, boxed as the floorplan check boxes them."""
+    banks = sorted((inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == BANK),
+                   key=lambda box: box.yMin())
+    if len(banks) < 2 or len(banks) % 2:
+        raise CannotCheck(f"the database has {len(banks)} {BANK} macros, not facing pairs")
+    boxes = [(lower.xMin(), lower.yMax(), lower.xMax(), upper.yMin()) for lower, upper in zip(banks[::2], banks[1::2])]
+    for number, box in enumerate(boxes):
+        if box[3] <= box[1]:
+            raise CannotCheck(f"bank pair {number} leaves no channel between its macros")
+    return boxes
+
+
+class Channels:
+    """Worst ratio by channel, layer and shape of the segments and via arrays that check_net hands over."""
+
+    def __init__(self, boxes, net, found):
+        self.boxes = boxes
+        self.net = net
+        self.found = found
+
+    def keep(self, point, layer, kind, ratio, text):
+        for number, box in enumerate(self.boxes):
+            if box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]:
+                entry = self.found.setdefault((number, self.net, layer, kind), [0.0, "", 0, 0])
+                if ratio > entry[0] or not entry[1]:
+                    entry[0], entry[1] = ratio, text
+                entry[2] += 1
+                entry[3] += ratio > 1.0
+
+    def wire(self, layer, kind, ratio, text, start, end):
+        self.keep(((start[0] + end[0]) / 2, (start[1] + end[1]) / 2), layer, kind, ratio, text)
+
+    def via(self, cut, names, ratio, text, box):
+        self.keep(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), cut, "via array", ratio, text)
+
+
 def main():
     parser = argparse.ArgumentParser(description="DC current density of the supply grid against the technology LEF")
     parser.add_argument("database")
@@ -344,6 +384,8 @@ def main():
     parser.add_argument("margin", nargs="?", type=float, default=0.70)
     flow = os.environ.get("FLOW_HOME")
     parser.add_argument("--lef", default=flow and os.path.join(flow, "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--region", choices=("chip", "channels"), default="chip",
+                        help="channels adds the worst ratios inside the bank channels")
     args = parser.parse_args()
 
     try:
@@ -374,8 +416,18 @@ def main():
             raise CannotCheck(f"no current file for {', '.join(sorted(names.keys() - files))} in {args.currents}")
 
         currents = {name: read_currents(os.path.join(args.currents, f"{name}.current.csv")) for name in names}
-        results = {name: check_net(block, tech, net, currents[name], limits, unread, args.scale, args.margin)
+        boxes = bank_channels(block) if args.region == "channels" else []
+        found = {}
+        results = {name: check_net(block, tech, net, currents[name], limits, unread, args.scale, args.margin,
+                                   Channels(boxes, net.getName(), found) if boxes else None)
                    for name, net in names.items()}
+
+        # every channel must hold each net's rails and their Via1 stacks, or it was not checked
+        for number in range(len(boxes)):
+            for net in names.values():
+                for layer, kind in (("Metal1", "rail"), ("Via1", "via array")):
+                    if (number, net.getName(), layer, kind) not in found:
+                        raise CannotCheck(f"bank channel {number} holds no {net.getName()} {layer} {kind}")
 
         print(f"current density at {args.scale:g} times the analysed current, against {args.margin:.0%} of the LEF limits")
         print("cut layers are read in mA per square micron of cut area, routing layers in mA per micron of width")
@@ -402,6 +454,24 @@ def main():
                     print(f"    {text}")
 
         print(f"\nworst ratio {overall[0]:.3f}: {overall[1]}")
+
+        if boxes:
+            units = block.getDbUnitsPerMicron()
+            print(f"\nbank channels, the rows between the {BANK} pairs, at the same current and bound")
+            for number, box in enumerate(boxes):
+                print(f"\nchannel {number}: x {box[0] / units:.2f} to {box[2] / units:.2f}, "
+                      f"y {box[1] / units:.2f} to {box[3] / units:.2f} um")
+                print(f"  {'net':<5} {'layer':<10} {'shape':<10} {'worst':>7} {'over':>6} {'count':>7}  where")
+                keys = sorted((key for key in found if key[0] == number),
+                              key=lambda key: (key[1], levels[key[2]], key[3]))
+                for key in keys:
+                    ratio, text, count, over = found[key]
+                    print(f"  {key[1]:<5} {key[2]:<10} {key[3]:<10} {ratio:7.3f} {over:6d} {count:7d}  {text}")
+                    failed = failed or ratio > 1.0
+                worst = max(keys, key=lambda key: found[key][0])
+                print(f"  channel {number} worst {found[worst][0]:.3f}: {worst[1]} {worst[2]} {worst[3]}, "
+                      f"{found[worst][1]}")
+
         print("FAIL" if failed else "PASS")
         return 1 if failed else 0
     except CannotCheck as error:

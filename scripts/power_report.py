@@ -22,6 +22,11 @@ DROP_ITEM = re.compile(r"[0-9.eE+-]+ % \(at most ([0-9.eE+-]+)\), ([0-9.eE+-]+ m
 VIA_SIZE = re.compile(r"via\d+_\d+_(\d+)_(\d+)_")
 PAD_KINDS = ("pad strap", "pad pin", "port pin", "via metal", "cell pin")
 UM_PER_PIXEL = 5.0
+IO_RAILS = {"IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
+IO_VOLTAGE_NAME = "iovdd"
+INSTANCE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+LOAD = re.compile(r"set_load\s+-pin_load\s+([0-9.eE+-]+)\s+\[get_ports\s+(?:\{([^}]+)\}|([^\s\]]+))\]$")
+SIDES = ("south", "east", "north", "west")
 
 # 5x7 glyphs, one hex byte a row with the leftmost pixel in bit 4
 FONT = {
@@ -296,6 +301,117 @@ class Details:
         return found
 
 
+def read_instance_power(path):
+    rows = {}
+    try:
+        with open(path) as stream:
+            header = stream.readline().rstrip("\n").split("\t")
+            if header != INSTANCE_HEADER:
+                raise Missing(f"{path} does not have the header of sign-off's instance power table")
+            for number, line in enumerate(stream, start=2):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 6:
+                    raise Missing(f"{path} line {number} has {len(fields)} fields")
+                try:
+                    values = [float(value) for value in fields[2:]]
+                except ValueError:
+                    raise Missing(f"{path} line {number} holds a field that is not a number")
+                if not all(math.isfinite(value) for value in values):
+                    raise Missing(f"{path} line {number} holds a value that is not finite")
+                rows[fields[0]] = (fields[1], *values)
+    except OSError as error:
+        raise Missing(f"cannot read {path}: {error}")
+    if not rows:
+        raise Missing(f"{path} holds no instances")
+    return rows
+
+
+def read_loads(path):
+    loads = {}
+    try:
+        with open(path) as stream:
+            for line in stream:
+                match = LOAD.match(line.strip())
+                if match:
+                    loads[(match.group(2) or match.group(3)).strip()] = float(match.group(1))
+    except OSError as error:
+        raise Missing(f"cannot read {path}: {error}")
+    return loads
+
+
+def io_volts(script, masters):
+    """The iovdd voltage of the Liberty library, among those that the power run read, that holds the pads."""
+    try:
+        with open(script) as stream:
+            listed = next((line for line in stream if line.startswith("set ::so::libs ")), None)
+    except OSError as error:
+        raise Missing(f"cannot read {script}: {error}")
+    if listed is None:
+        raise Missing(f"{script} lists no Liberty libraries")
+    for path in re.findall(r'"([^"]+)"', listed):
+        try:
+            with open(path) as stream:
+                library = stream.read()
+        except OSError as error:
+            raise Missing(f"cannot read {path}: {error}")
+        if all(re.search(rf"cell\s*\(\s*\"?{re.escape(master)}\"?\s*\)", library) for master in masters):
+            match = re.search(rf"voltage_map\s*\(\s*{IO_VOLTAGE_NAME}\s*,\s*([0-9.eE+-]+)\s*\)", library)
+            if not match or not float(match.group(1)) > 0:
+                raise Missing(f"{path} gives no voltage for {IO_VOLTAGE_NAME}")
+            return float(match.group(1))
+    raise Missing(f"no library of {script} holds {', '.join(sorted(masters))}")
+
+
+def ring_places(block):
+    """Place of each pad ring instance along the ring's centre line, anticlockwise from the south-west corner."""
+    cells = [inst for inst in block.getInsts() if inst.getMaster().getType().startswith("PAD")]
+    if not cells:
+        raise Missing("the database has no pad ring")
+    boxes = {inst.getName(): rectangle(inst.getBBox()) for inst in cells}
+    centres = {name: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, box in boxes.items()}
+    x0, y0 = min(x for x, _ in centres.values()), min(y for _, y in centres.values())
+    x1, y1 = max(x for x, _ in centres.values()), max(y for _, y in centres.values())
+    width, height = x1 - x0, y1 - y0
+    units = block.getDbUnitsPerMicron()
+
+    places = {}
+    spans = collections.defaultdict(list)
+    for name, (x, y) in centres.items():
+        box = boxes[name]
+        for side, on_side, place, span in ((0, y == y0, x - x0, (box[0], box[2])),
+                                           (1, x == x1, width + y - y0, (box[1], box[3])),
+                                           (2, y == y1, width + height + x1 - x, (box[0], box[2])),
+                                           (3, x == x0, 2 * width + height + y1 - y, (box[1], box[3]))):
+            if on_side:
+                places.setdefault(name, (side, place))
+                spans[side].append(span)
+        if name not in places:
+            raise Missing(f"{name} at {microns(units, box)} is off the pad ring's rows")
+
+    # the IO supplies run through the ring by abutment, so a gap opens the ring
+    for side, low, high in ((0, x0, x1), (1, y0, y1), (2, x0, x1), (3, y0, y1)):
+        reach = low
+        for start, end in sorted(spans[side]):
+            if start > reach:
+                break
+            reach = max(reach, end)
+        if reach < high:
+            raise Missing(f"the pad ring is open on its {SIDES[side]} side at {reach / units:.2f} um")
+    return places, 2 * (width + height)
+
+
+def feed_shares(places, length, feeds, place):
+    """Shares of a load's current that the feed pads on either side of it supply, inversely to the ring length."""
+    order = sorted((places[name][1], name) for name in feeds)
+    for (start, one), (end, other) in zip(order, order[1:] + [(order[0][0] + length, order[0][1])]):
+        offset = (place - start) % length
+        if offset <= end - start:
+            if one == other:
+                return {one: 1.0}
+            return {one: 1 - offset / (end - start), other: offset / (end - start)}
+    raise Missing("no pair of feed pads encloses a load")
+
+
 def colour(fraction):
     fraction = min(max(fraction, 0.0), 1.0)
     for (low, start), (high, end) in zip(RAMP, RAMP[1:]):
@@ -504,6 +620,47 @@ def main():
                               f"{core_mw:.2f} mW at {volts:g} V is {expected * 1e3:.3f} mA")
             rails[rail] = {"drops": drops, "worst": worst, "pads": sorted(pads), "currents": currents,
                            "layers": layers, "over": over, "unmatched": unmatched, "counts": counts, "detail": detail}
+
+        # output pads and their share of each IO supply pad
+        power = read_instance_power(os.path.join(args.signoff, "power", "instances.tsv"))
+        ring = [inst for inst in block.getInsts() if inst.getMaster().getType().startswith("PAD")]
+        absent = sorted(inst.getName() for inst in ring if inst.getName() not in power)
+        if absent:
+            raise Missing(f"sign-off's instance power has no row for {', '.join(absent[:5])}")
+        ring_mw = sum(power[inst.getName()][4] for inst in ring) * 1e3
+        if abs(ring_mw - figures["pad_power_mw"]) > 0.01 * figures["pad_power_mw"]:
+            raise Missing(f"sign-off's instance power gives the pad ring {ring_mw:.2f} mW, and the report "
+                          f"{figures['pad_power_mw']:.2f} mW: the power folder is not this report's")
+        places, length = ring_places(block)
+        outputs = sorted((inst for inst in ring if inst.getMaster().getType() in ("PAD_OUTPUT", "PAD_INOUT")),
+                         key=lambda inst: places[inst.getName()][1])
+        inputs = [inst for inst in ring if inst.getMaster().getType() == "PAD_INPUT"]
+        if not outputs:
+            raise Missing("the database has no output pad")
+        io_level = io_volts(os.path.join(args.signoff, "power", "power.tcl"),
+                            {inst.getMaster().getName() for inst in outputs})
+        loads = read_loads(os.path.join(args.signoff, "power", "ports.sdc"))
+        drivers = []
+        for inst in outputs:
+            ports = [port.getName() for term in inst.getITerms() if term.getNet() is not None
+                     and term.getNet().getSigType() not in ("POWER", "GROUND") for port in term.getNet().getBTerms()]
+            if len(ports) != 1:
+                raise Missing(f"{inst.getName()} drives {len(ports)} ports, not one")
+            if not loads.get(ports[0], 0) > 0:
+                raise Missing(f"sign-off's power run puts no board load on {ports[0]}")
+            _, internal, switching, _, _ = power[inst.getName()]
+            drivers.append((inst.getName(), ports[0], loads[ports[0]], internal, switching))
+        io_rails = {}
+        for rail, master in IO_RAILS.items():
+            feeds = sorted(inst.getName() for inst in ring if inst.getMaster().getName() == master)
+            if not feeds:
+                raise Missing(f"the database has no {master} pad")
+            found = {name: [0.0, 0.0] for name in feeds}
+            for name, _, _, internal, switching in drivers:
+                for feed, share in feed_shares(places, length, feeds, places[name][1]).items():
+                    found[feed][0] += share * switching / io_level
+                    found[feed][1] += share * (switching + internal) / io_level
+            io_rails[rail] = found
     except (Missing, current_density.CannotCheck) as error:
         print(f"cannot report: {error}")
         print("FAIL")
@@ -554,6 +711,49 @@ def main():
         lines.append(f"{rail} spread: {min(values):.3f} to {max(values):.3f} mA, {max(values) / min(values):.2f} "
                      f"times, mean {sum(values) / len(values):.3f} mA")
         lines.append("")
+
+    units = block.getDbUnitsPerMicron()
+    lines.append(f"IO supply pads: current in mA at the workload, from sign-off's instance power of the output pads "
+                 f"(power/instances.tsv) at {io_level:g} V, the {IO_VOLTAGE_NAME} voltage of the pad library")
+    lines.append("load is the switching power into the board load over the supply voltage; IOVDD supplies that charge "
+                 "on a rising edge and IOVSS takes it back on a falling one, so both carry it")
+    lines.append("with internal adds the pads' internal power, which the instance power sums over the pad's iovdd and "
+                 "vdd tables, all of it at the IO voltage")
+    lines.append("each output pad's current is divided between the two supply pads of the net on either side of it "
+                 "along the pad ring, in inverse proportion to the ring length to each, as in a ring of even "
+                 "resistance fed at those pads")
+    lines.append("")
+    rows = []
+    for name, port, load, internal, switching in drivers:
+        edges = switching / (0.5 * load * 1e-12 * io_level ** 2) / 1e6
+        rows.append([name, port, f"{load:g}", f"{switching * 1e3:.3f}", f"{internal * 1e3:.3f}", f"{edges:.1f}",
+                     f"{switching / io_level * 1e3:.3f}", f"{(switching + internal) / io_level * 1e3:.3f}"])
+    switching = sum(driver[4] for driver in drivers)
+    internal = sum(driver[3] for driver in drivers)
+    rows.append(["output pads", "", "", f"{switching * 1e3:.3f}", f"{internal * 1e3:.3f}", "",
+                 f"{switching / io_level * 1e3:.3f}", f"{(switching + internal) / io_level * 1e3:.3f}"])
+    table(lines, ["output pad", "port", "load pF", "switching mW", "internal mW", "edges/us", "load mA",
+                  "with internal mA"], rows, "llrrrrrr")
+    for rail, found in io_rails.items():
+        values = [found[name][0] * 1e3 for name in found]
+        rows = []
+        for name, (load_current, total_current) in found.items():
+            side, _ = places[name]
+            box = rectangle(block.findInst(name).getBBox())
+            along = (box[0] + box[2]) / 2 if side in (0, 2) else (box[1] + box[3]) / 2
+            share = f"{100 * load_current * 1e3 / sum(values):.1f}" if sum(values) > 0 else ""
+            rows.append([name, f"{SIDES[side]}, {'x' if side in (0, 2) else 'y'} {along / units:.0f}",
+                         f"{load_current * 1e3:.3f}", f"{total_current * 1e3:.3f}", share])
+        rows.append([f"{rail} pads", "", f"{sum(values):.3f}",
+                     f"{sum(total for _, total in found.values()) * 1e3:.3f}", "100.0"])
+        table(lines, ["pad", "place", "load mA", "with internal mA", "share %"], rows, "llrrr")
+        lines.append(f"{rail} spread: {min(values):.3f} to {max(values):.3f} mA, mean {sum(values) / len(values):.3f} "
+                     f"mA, the even split by pad count")
+        lines.append("")
+    input_mw = sum(power[inst.getName()][4] for inst in inputs) * 1e3
+    lines.append(f"left out: the {len(inputs)} input pads' {input_mw:.3f} mW, which would be "
+                 f"{input_mw / io_level:.3f} mA at {io_level:g} V")
+    lines.append("")
 
     for rail, data in rails.items():
         detail = data["detail"]

@@ -30,9 +30,11 @@ step overflow python3 scripts/check_overflow.py build/flow/logs/ihp-sg13g2/fdbaq
 step placement-picture openroad -exit -no_splash -python scripts/placement_picture.py "$results/3_place.odb" build/placement.png
 step floorplan-placed openroad -exit -no_splash -python scripts/check_floorplan.py "$results/3_place.odb" flow/config.mk
 step floorplan-final openroad -exit -no_splash -python scripts/check_floorplan.py "$results/6_final.odb" flow/config.mk
+step decap make decap-check
 step scan-sim bash tests/scan/run.sh "$results/6_final.odb" build/scan/final
 step fourstate make fourstate
 step current-density make current-density
+step current-density-channels make current-density-channels
 step peak-power make peak-power
 step power-report make power-report
 step timing make timing TIMING_DATABASE=6_final.odb NUM_CORES="$jobs"

@@ -8,11 +8,15 @@ fourstate:
 ledger-long:
 	NUM_CORES=$(NUM_CORES) bash tests/ledger_long/run.sh rtl $(TESTS_OUT)/ledger_long
 
-.PHONY: current-density peak-power power-report
+.PHONY: current-density current-density-channels peak-power power-report decap-check
 
 # both read the outputs of make signoff
 current-density:
 	openroad -exit -no_splash -python scripts/current_density.py $(FLOW_RESULTS)/6_final.odb $(SIGNOFF_OUT)/full/ir
+
+# the bank channels' rails and via stacks alone (review finding FR-1)
+current-density-channels:
+	openroad -exit -no_splash -python scripts/current_density.py $(FLOW_RESULTS)/6_final.odb $(SIGNOFF_OUT)/full/ir --region channels
 
 peak-power:
 	python3 scripts/peak_power.py $(SIGNOFF_OUT)/full/report.json
@@ -27,3 +31,8 @@ SCAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
 scan-sim:
 	bash tests/scan/run.sh $(SCAN_ODB) build/scan/run
+
+# decap where it went in, routed, final and in the GDS
+decap-check:
+	openroad -exit -no_splash -python scripts/check_decap.py $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_route.odb \
+	  $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
