@@ -37,6 +37,7 @@ step current-density make current-density
 step current-density-channels make current-density-channels
 step peak-power make peak-power
 step power-report make power-report
+step clock-report make clock-report
 step timing make timing TIMING_DATABASE=6_final.odb NUM_CORES="$jobs"
 
 steps_done

@@ -8,7 +8,7 @@ fourstate:
 ledger-long:
 	NUM_CORES=$(NUM_CORES) bash tests/ledger_long/run.sh rtl $(TESTS_OUT)/ledger_long
 
-.PHONY: current-density current-density-channels peak-power power-report decap-check
+.PHONY: current-density current-density-channels peak-power power-report decap-check clock-report
 
 # both read the outputs of make signoff
 current-density:
@@ -31,6 +31,10 @@ SCAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
 scan-sim:
 	bash tests/scan/run.sh $(SCAN_ODB) build/scan/run
+
+# the clock trees of the final database on the sign-off run's parasitics and activity
+clock-report:
+	bash scripts/clock_tree.sh $(FLOW_RESULTS)/6_final.odb $(SIGNOFF_OUT)/full build/clock_tree
 
 # decap where it went in, routed, final and in the GDS
 decap-check:
