@@ -24,6 +24,7 @@
     "rtl/dl_reader.sv",
     "rtl/output_mux.sv",
     "rtl/dl_transmitter.sv",
+    "rtl/die_revision.sv",
     "rtl/status_unit.sv",
     "rtl/mbist_seq.sv",
     "rtl/fdbaq_core.sv",

@@ -432,6 +432,10 @@ A status packet has four words.
    * - 0
      - ``[35:26]``
      - status sequence number, from 0 after ``rst_n``
+   * - 0
+     - ``[7:0]``
+     - die revision, with the base-layer revision in ``[7:4]`` and the
+       metal revision in ``[3:0]`` (0x10 in this release)
    * - 1
      - ``[63:48]``, ``[47:32]``, ``[31:16]``, ``[15:0]``
      - ``samples_dropped``, ``lines_dropped``, ``unknown_words``,
@@ -450,12 +454,14 @@ A status packet has four words.
      - ``[19:0]``
      - lines accepted since ``rst_n``, modulo 2\ :sup:`20`
 
-Unlisted bits are zero. The counters are 16 bits, saturate at 65,535, and
-are cleared only by ``rst_n``. The packet's fields are taken in the cycle
-in which the packet is built. A status request that arrives while an
-earlier one has not yet been built is merged with it, and the packet gives
-the latest cause. Requests in the same cycle give the highest cause among
-them.
+Unlisted bits are zero. The die revision is set by tie cells and is the
+same in every status packet. A metal-only revision raises ``[3:0]``, and
+dies of release 1.0 read 0 in ``[7:0]``. The counters are 16 bits, saturate
+at 65,535, and are cleared only by ``rst_n``. The packet's fields are taken
+in the cycle in which the packet is built. A status request that arrives
+while an earlier one has not yet been built is merged with it, and the
+packet gives the latest cause. Requests in the same cycle give the highest
+cause among them.
 
 Output queues and order
 -----------------------

@@ -40,6 +40,10 @@ CAUSE_BIST = 4
 
 TYPE_STATUS = 2
 
+BASE_REVISION = 1
+METAL_REVISION = 0
+DIE_REVISION = (BASE_REVISION << 4) | METAL_REVISION
+
 COUNTER_MAX = 0xFFFF
 
 
@@ -186,8 +190,10 @@ def parse_block_header(word):
     }
 
 
-def status_words(line, cause, sequence, counters, ledgers, occupancies, lines_accepted):
-    word0 = (TYPE_STATUS << 62) | (4 << 52) | (line << 39) | (cause << 36) | (sequence << 26)
+def status_words(line, cause, sequence, counters, ledgers, occupancies, lines_accepted,
+                 revision=DIE_REVISION):
+    word0 = ((TYPE_STATUS << 62) | (4 << 52) | (line << 39) | (cause << 36) | (sequence << 26) |
+             revision)
     word1 = ((counters["samples_dropped"] << 48) | (counters["lines_dropped"] << 32) |
              (counters["unknown_words"] << 16) | counters["packets_aborted"])
     word2 = ((counters["blocks_dropped"][0] << 48) | (counters["blocks_dropped"][1] << 32) |
@@ -206,6 +212,7 @@ def parse_status(words):
         "line": (word0 >> 39) & 0x1FFF,
         "cause": (word0 >> 36) & 0x7,
         "sequence": (word0 >> 26) & 0x3FF,
+        "revision": word0 & 0xFF,
         "samples_dropped": (word1 >> 48) & 0xFFFF,
         "lines_dropped": (word1 >> 32) & 0xFFFF,
         "unknown_words": (word1 >> 16) & 0xFFFF,
@@ -318,6 +325,7 @@ class Core:
     def status(self, cause):
         self.statuses.append({
             "cause": cause,
+            "revision": DIE_REVISION,
             "line": self.last_line,
             "lines_accepted": self.lines_accepted & 0xFFFFF,
             "samples_dropped": self.counters["samples_dropped"],

@@ -40,6 +40,7 @@ module status_unit (
   logic [63:0] packet_counts;
   logic [63:0] packet_blocks;
   logic [63:0] packet_queues;
+  logic [7:0]  revision;
 
   // event counters, in the order of the packet fields
   assign count_event = {ev_sample_dropped, ev_line_dropped, ev_unknown_word, ev_packet_aborted,
@@ -115,9 +116,14 @@ module status_unit (
     end
   end
 
+  // die revision in word 0 [7:0]
+  die_revision u_revision (
+    .revision(revision)
+  );
+
   always_comb begin
     case (status_index)
-      2'd0: status_word = {2'd2, 10'd4, packet_line, packet_cause, packet_sequence, 26'd0};
+      2'd0: status_word = {2'd2, 10'd4, packet_line, packet_cause, packet_sequence, 18'd0, revision};
       2'd1: status_word = packet_counts;
       2'd2: status_word = packet_blocks;
       default: status_word = packet_queues;

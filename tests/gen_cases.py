@@ -191,6 +191,7 @@ class Case:
         spread = self.spread
         record = {
             "cause": entry["cause"],
+            "revision": entry["revision"],
             "line": entry["line"],
             "lines_accepted": entry["lines_accepted"],
             "samples_dropped": (entry["samples_dropped"] + spread["samples_dropped"][0],
@@ -448,8 +449,9 @@ class Case:
             out.write(BANNER + "\n")
             for record in self.statuses:
                 word0 = ((record["flags"] << 56) | (record["count"][0] << 52) |
-                         (record["count"][1] << 48) | (record["cause"] << 40) |
-                         (record["line"] << 24) | record["lines_accepted"])
+                         (record["count"][1] << 48) | (record["revision"] << 40) |
+                         (record["cause"] << 37) | (record["line"] << 24) |
+                         record["lines_accepted"])
                 word1 = ((clip16(record["samples_dropped"][0]) << 48) |
                          (clip16(record["samples_dropped"][1]) << 32) |
                          (clip16(record["unknown_words"][0]) << 16) |

@@ -118,11 +118,21 @@ class PacketTest(unittest.TestCase):
         counters = {"samples_dropped": 1, "lines_dropped": 2, "unknown_words": 3,
                     "packets_aborted": 4, "blocks_dropped": (5, 6), "blocks_committed": (7, 8)}
         words = model.status_words(5, 3, 2, counters, (9, 3000), (10, 11), 0x12345)
-        self.assertEqual(words, [0x804002B008000000, 0x0001000200030004,
+        self.assertEqual(words, [0x804002B008000010, 0x0001000200030004,
                                  0x0005000600070008, 0x013FFC0500B12345])
         fields = model.parse_status(words)
         self.assertEqual((fields["cause"], fields["ledger"], fields["lines_accepted"]),
                          (3, (9, 2047), 0x12345))
+
+    def test_die_revision(self):
+        counters = {"samples_dropped": 0, "lines_dropped": 0, "unknown_words": 0,
+                    "packets_aborted": 0, "blocks_dropped": (0, 0), "blocks_committed": (0, 0)}
+        words = model.status_words(0, 0, 0, counters, (0, 0), (0, 0), 0)
+        self.assertEqual(words[0], 0x8040000000000010)
+        revision = model.parse_status(words)["revision"]
+        self.assertEqual((revision >> 4, revision & 0xF), (1, 0))
+        words = model.status_words(0, 0, 0, counters, (0, 0), (0, 0), 0, revision=0x11)
+        self.assertEqual(words[0], 0x8040000000000011)
 
     def test_control_words(self):
         self.assertEqual(model.line_start_word(7, 32768), (1, 0x1FFFE007))
@@ -162,6 +172,14 @@ class CoreTest(unittest.TestCase):
         core.take(model.sample_word(0, 0, 0, 0))
         self.assertEqual(core.counters["unknown_words"], 3)
         self.assertEqual(core.counters["samples_dropped"], 1)
+
+    def test_every_status_has_the_revision(self):
+        core = model.Core()
+        core.take(model.status_request_word())
+        core.take(model.soft_reset_word(core=True))
+        core.bist()
+        self.assertEqual([s["cause"] for s in core.statuses], [0, 1, 4])
+        self.assertEqual({s["revision"] for s in core.statuses}, {model.DIE_REVISION})
 
 
 if __name__ == "__main__":
