@@ -123,6 +123,11 @@ proc size_up_drivers {} {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_slew_buffer_$::slew_buffers]
       set output [odb::dbNet_create $block eco_slew_net_$::slew_buffers]
       incr ::slew_buffers
+      # a kept net (the data select, which the tree step took for a clock) is released for the
+      # rewiring only, and both halves are kept again with its type
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $output setSigType [$net getSigType]
       foreach other [$net getITerms] {
         if {[$other isInputSignal]} {
           $other disconnect
@@ -131,6 +136,8 @@ proc size_up_drivers {} {
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $output
+      $net setDoNotTouch $kept
+      $output setDoNotTouch $kept
       $buffer setLocation {*}[$driver getLocation]
       $buffer setPlacementStatus PLACED
       incr buffered
