@@ -5,7 +5,7 @@ NUM_CORES ?= 4
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: flow-synth flow-floorplan place floorplan-check cts route eco gds timing flow-clean
+.PHONY: flow-synth flow-floorplan place floorplan-check cts route eco gds timing flow-clean fill-timing
 
 flow-synth:
 	$(ORFS) synth
@@ -54,7 +54,9 @@ $(ECO_ODB): $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 # the seal ring and the kit's metal fill come from the kit's own scripts; the metal fill is kept
-# out of the keep-out by markers. The kit's squares need a clear 5 to 6 um pitch cell, which the
+# out of the keep-out by markers, and 1 um beside and 0.5 um over and under the wires of the nets on
+# the 200 worst paths of each check, which fill at 0.42 um cost up to 0.200 ns of setup in shift
+# (run release-fill). The kit's squares need a clear 5 to 6 um pitch cell, which the
 # routed rows rarely have, and left Metal2 to Metal5 under 25% in up to 22 of the 800 um windows
 # (runs seventh-pass to ninth-pass), so a step of our own adds narrower rectangles in the windows
 # under 30%. Activ is filled by a script of our own too
@@ -65,9 +67,14 @@ gds: eco
 	set -e; \
 	box=$$(openroad -exit -no_splash -python flow/gds_box.py $(FLOW_RESULTS)/6_final.odb 2> /dev/null | tail -1); \
 	die=$${box%% *}; keepout=$${box#* }; \
+	python3 scripts/fill_timing.py --odb $(FLOW_RESULTS)/6_final.odb --out $(FLOW_WORK)/fill_critical \
+	  --threads $(NUM_CORES) --critical $(FLOW_RESULTS)/6_critical_nets.txt; \
+	openroad -exit -no_splash -python scripts/net_wires.py $(FLOW_RESULTS)/6_final.odb \
+	  $(FLOW_RESULTS)/6_critical_wires.txt --nets $(FLOW_RESULTS)/6_critical_nets.txt; \
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
 	  -rd input=$(FLOW_RESULTS)/6_1_merged.gds -rd output=$(FLOW_RESULTS)/6_2_sealed.gds; \
 	$(KLAYOUT_KIT) -r flow/gds_fill.py -rd step=markers -rd keepout=$$keepout \
+	  -rd critical=$(FLOW_RESULTS)/6_critical_wires.txt -rd critical_space=1.0 -rd critical_cover=0.5 \
 	  -rd input=$(FLOW_RESULTS)/6_2_sealed.gds -rd output=$(FLOW_RESULTS)/6_3_marked.gds; \
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_RESULTS)/6_4_metal_fill.gds -rd no_activ \
 	  $(FLOW_RESULTS)/6_3_marked.gds; \
@@ -89,3 +96,8 @@ timing:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(FLOW_WORK)/results
+
+# slow setup and fast hold with the final GDS's fill extracted, against the database without it
+fill-timing:
+	python3 scripts/fill_timing.py --odb $(FLOW_RESULTS)/6_final.odb --gds final=$(FLOW_RESULTS)/6_final.gds \
+	  --out $(FLOW_WORK)/fill_timing --threads $(NUM_CORES)

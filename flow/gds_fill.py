@@ -12,6 +12,40 @@ if step == "markers":
     for number in (8, 10, 30, 50, 67):
         top.shapes(layout.layer(number, 23)).insert(keepout_box)
 
+    # Fill keeps critical_space from the wires of the critical nets on their own layer and
+    # critical_cover on the layers above and below. At the kit's 0.42 um, or over a wire, a fill
+    # shape loads the wire about as much as a neighbouring wire does. The kit's filler keeps out of
+    # the markers; the metal step fills beside the critical nets only where a window cannot reach its
+    # target otherwise, and then removes the markers
+    critical = globals().get("critical", "")
+    if critical:
+        metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+        order = list(metals)
+        side = round(float(globals().get("critical_space", "1.0")) / dbu)
+        cover = round(float(globals().get("critical_cover", "0.5")) / dbu)
+        markers = {number: pya.Region() for number in metals.values()}
+        count = 0
+        with open(critical) as stream:
+            for row, line in enumerate(stream, 1):
+                fields = line.split()
+                if len(fields) != 5 or fields[0] not in metals:
+                    raise RuntimeError(f"{critical} line {row}: cannot read '{line.rstrip()}'")
+                wire = pya.Box(*(round(float(value) / dbu) for value in fields[1:]))
+                level = order.index(fields[0])
+                markers[metals[fields[0]]].insert(wire.enlarged(side, side))
+                for name in order[max(level - 1, 0):level] + order[level + 1:level + 2]:
+                    markers[metals[name]].insert(wire.enlarged(cover, cover))
+                count += 1
+        if not count:
+            raise RuntimeError(f"{critical} holds no wire")
+
+        area = 0
+        for number, region in markers.items():
+            top.shapes(layout.layer(number, 23)).insert(region)
+            area += region.merged().area()
+        print(f"critical nets: {count} wire rectangles, no-fill markers {side * dbu:g} um beside and {cover * dbu:g} um "
+              f"over and under them, {area * dbu * dbu / 1e6:.3f} mm2 over all layers")
+
 # Activ and GatPoly fill between the cells, which the kit's own step takes far too long to do
 elif step == "active":
     seal = pya.Region(top.begin_shapes_rec(layout.layer(39, 0)))
@@ -97,6 +131,7 @@ elif step == "metal":
     def to_scratch(region, number, datatype):
         region.break_polygons(64, 0)
         region.flatten()
+        sheet.shapes(scratch.layer(number, datatype)).clear()
         sheet.shapes(scratch.layer(number, datatype)).insert(region)
         return scratch.layer(number, datatype)
 
@@ -153,83 +188,101 @@ elif step == "metal":
                 tiles.append((index, pya.Box(cell.left + cell.width() * i // count_x, cell.bottom + cell.height() * j // count_y,
                                              cell.left + cell.width() * (i + 1) // count_x, cell.bottom + cell.height() * (j + 1) // count_y)))
 
-    for number in (8, 10, 30, 50, 67):
-
-        # coverage before, as the deck counts it
-        metal = shapes(number, 0, deep=True) + shapes(number, 22, deep=True)
-        slits = shapes(number, 24, deep=True)
-        drawn = to_scratch(metal.merged() if slits.is_empty() else metal - slits, number, 0)
-        covered = [0] * len(cells)
-        for index, box in tiles:
-            covered[index] += pya.Region(sheet.begin_shapes_rec_overlapping(drawn, box)).area(box)
-        before = [sum(covered[index] for index in members[window]) / areas[window] for window in range(len(windows))]
-        short = [window for window in range(len(windows)) if before[window] < target]
-        print(f"metal {number} fill: windows at {100 * min(before):.2f} to {100 * max(before):.2f} %, {len(short)} below {100 * target:g} %")
-        if not short:
+    # The critical nets' markers come off the layout here. Each layer is filled first clear of them,
+    # and then, only in the windows still short of the target, beside the critical nets as well
+    near = {}
+    for number in (8, 10, 30, 50, 67, 126, 134):
+        index = layout.find_layer(number, 23)
+        near[number] = pya.Region()
+        if index is None:
             continue
+        boxes = [shape.box for shape in top.shapes(index).each() if shape.is_box()]
+        near[number] = pya.Region(top.shapes(index)) - pya.Region(keepout_box)
+        top.shapes(index).clear()
+        if keepout_box in boxes:
+            top.shapes(index).insert(keepout_box)
 
-        # Rectangles in the free space of each tile: bands of one length along one axis, and in
-        # each band the runs across it that span the whole band and are 1 um wide or more, split
-        # at 5 um. Tiles keep 0.21 um off their edges, so that the fill of two tiles stays 0.42 um apart
-        clearance = to_scratch(metal.sized(space), number, 1)
-        needed = {index for window in short for index in members[window]}
-        offered = {index: [] for index in needed}
-        for index, box in tiles:
-            if index not in needed:
-                continue
-            reach = box.enlarged(round(1.5 / dbu), round(1.5 / dbu))
-            blocked = pya.Region(sheet.begin_shapes_rec_overlapping(clearance, reach))
-            blocked += shapes(26, 0, reach).sized(trans_space)
-            blocked += shapes(number, 23, reach) + shapes(number, 24, reach) + shapes(160, 0, reach)
-            free = inside & pya.Region(box.enlarged(-space // 2, -space // 2)) - blocked
-            for orientation, length, phase in passes:
-                vertical = orientation == "vertical"
-                length = round(length / dbu)
-                pieces = free & bands(box, length, round(phase / dbu), vertical)
+    for number in (8, 10, 30, 50, 67):
+        for keep_clear in (True, False) if not near[number].is_empty() else (False,):
+            label = "fill" if keep_clear or near[number].is_empty() else "fill beside critical nets"
 
-                # Region.sized reads a second integer as the mode, so the one-axis sizes give it too
-                along = length // 2 - 1
-                across = narrowest // 2 - 1
-                if vertical:
-                    runs = pieces.sized(0, -along, 2).sized(0, along, 2).sized(-across, 0, 2).sized(across, 0, 2)
-                else:
-                    runs = pieces.sized(-along, 0, 2).sized(along, 0, 2).sized(0, -across, 2).sized(0, across, 2)
-                runs = (runs & pieces).rectangles()
-                wide = runs.with_bbox_width(widest + 1, None, False) + runs.with_bbox_height(widest + 1, None, False)
-                if not wide.is_empty():
-                    runs = runs - wide + (wide & bands(box, widest, 0, True) & bands(box, widest, 0, False))
-                runs = runs.rectangles().with_bbox_min(narrowest, widest + 1, False).with_bbox_max(narrowest, widest + 1, False)
-                if runs.is_empty():
+            # coverage before, as the deck counts it
+            metal = shapes(number, 0, deep=True) + shapes(number, 22, deep=True)
+            slits = shapes(number, 24, deep=True)
+            drawn = to_scratch(metal.merged() if slits.is_empty() else metal - slits, number, 0)
+            covered = [0] * len(cells)
+            for index, box in tiles:
+                covered[index] += pya.Region(sheet.begin_shapes_rec_overlapping(drawn, box)).area(box)
+            before = [sum(covered[index] for index in members[window]) / areas[window] for window in range(len(windows))]
+            short = [window for window in range(len(windows)) if before[window] < target]
+            print(f"metal {number} {label}: windows at {100 * min(before):.2f} to {100 * max(before):.2f} %, {len(short)} below {100 * target:g} %")
+            if not short:
+                break
+
+            # Rectangles in the free space of each tile: bands of one length along one axis, and in
+            # each band the runs across it that span the whole band and are 1 um wide or more, split
+            # at 5 um. Tiles keep 0.21 um off their edges, so that the fill of two tiles stays 0.42 um apart
+            clearance = to_scratch(metal.sized(space), number, 1)
+            needed = {index for window in short for index in members[window]}
+            offered = {index: [] for index in needed}
+            for index, box in tiles:
+                if index not in needed:
                     continue
-                free -= runs.sized(space)
-                offered[index].extend(runs.each())
+                reach = box.enlarged(round(1.5 / dbu), round(1.5 / dbu))
+                blocked = pya.Region(sheet.begin_shapes_rec_overlapping(clearance, reach))
+                blocked += shapes(26, 0, reach).sized(trans_space)
+                blocked += shapes(number, 23, reach) + shapes(number, 24, reach) + shapes(160, 0, reach)
+                if keep_clear:
+                    blocked += near[number] & pya.Region(reach)
+                free = inside & pya.Region(box.enlarged(-space // 2, -space // 2)) - blocked
+                for orientation, length, phase in passes:
+                    vertical = orientation == "vertical"
+                    length = round(length / dbu)
+                    pieces = free & bands(box, length, round(phase / dbu), vertical)
 
-        # Share of the offered fill that each cell keeps: the most that any short window through
-        # it needs, spread evenly over the window's cells
-        share = {}
-        for window in short:
-            room = sum(polygon.area() for index in members[window] for polygon in offered[index])
-            missing = (target - before[window]) * areas[window]
-            for index in members[window]:
-                share[index] = max(share.get(index, 0.0), min(1.0, missing / room) if room else 1.0)
+                    # Region.sized reads a second integer as the mode, so the one-axis sizes give it too
+                    along = length // 2 - 1
+                    across = narrowest // 2 - 1
+                    if vertical:
+                        runs = pieces.sized(0, -along, 2).sized(0, along, 2).sized(-across, 0, 2).sized(across, 0, 2)
+                    else:
+                        runs = pieces.sized(-along, 0, 2).sized(along, 0, 2).sized(0, -across, 2).sized(0, across, 2)
+                    runs = (runs & pieces).rectangles()
+                    wide = runs.with_bbox_width(widest + 1, None, False) + runs.with_bbox_height(widest + 1, None, False)
+                    if not wide.is_empty():
+                        runs = runs - wide + (wide & bands(box, widest, 0, True) & bands(box, widest, 0, False))
+                    runs = runs.rectangles().with_bbox_min(narrowest, widest + 1, False).with_bbox_max(narrowest, widest + 1, False)
+                    if runs.is_empty():
+                        continue
+                    free -= runs.sized(space)
+                    offered[index].extend(runs.each())
 
-        # Kept rectangles in their order in the cell, so that the kept share spreads evenly over it;
-        # each is drawn inside the 5 nm grid
-        added = [0] * len(cells)
-        fill = top.shapes(layout.layer(number, 22))
-        for index in needed:
-            seen = 0
-            for polygon in offered[index]:
-                seen += polygon.area()
-                if added[index] + polygon.area() / 2 > share[index] * seen:
-                    continue
-                box = polygon.bbox()
-                box = pya.Box(-(-box.left // grid) * grid, -(-box.bottom // grid) * grid, box.right // grid * grid, box.top // grid * grid)
-                if min(box.width(), box.height()) >= narrowest:
-                    fill.insert(box)
-                    added[index] += box.area()
-        after = [sum(covered[index] + added[index] for index in members[window]) / areas[window] for window in range(len(windows))]
-        print(f"metal {number} fill: {sum(added) * dbu * dbu / 1e6:.3f} mm2 added, windows at {100 * min(after):.2f} to {100 * max(after):.2f} %")
+            # Share of the offered fill that each cell keeps: the most that any short window through
+            # it needs, spread evenly over the window's cells
+            share = {}
+            for window in short:
+                room = sum(polygon.area() for index in members[window] for polygon in offered[index])
+                missing = (target - before[window]) * areas[window]
+                for index in members[window]:
+                    share[index] = max(share.get(index, 0.0), min(1.0, missing / room) if room else 1.0)
+
+            # Kept rectangles in their order in the cell, so that the kept share spreads evenly over it;
+            # each is drawn inside the 5 nm grid
+            added = [0] * len(cells)
+            fill = top.shapes(layout.layer(number, 22))
+            for index in needed:
+                seen = 0
+                for polygon in offered[index]:
+                    seen += polygon.area()
+                    if added[index] + polygon.area() / 2 > share[index] * seen:
+                        continue
+                    box = polygon.bbox()
+                    box = pya.Box(-(-box.left // grid) * grid, -(-box.bottom // grid) * grid, box.right // grid * grid, box.top // grid * grid)
+                    if min(box.width(), box.height()) >= narrowest:
+                        fill.insert(box)
+                        added[index] += box.area()
+            after = [sum(covered[index] + added[index] for index in members[window]) / areas[window] for window in range(len(windows))]
+            print(f"metal {number} {label}: {sum(added) * dbu * dbu / 1e6:.3f} mm2 added, windows at {100 * min(after):.2f} to {100 * max(after):.2f} %")
 
 else:
     raise RuntimeError("unknown step " + step)
