@@ -272,3 +272,57 @@ again by reading, against the area, current and timing budgets.
      - ``make timing`` select lag of every output mux, 2.537 ns at slow
        and 1.025 ns at fast, 0.374 and 0.171 ns from mux to mux, and
        sign-off's output setup, +0.596 ns (run ninth-pass)
+
+Review of the release 1.1 plan
+------------------------------
+
+The additions of release 1.1 (spare cells, the die revision and on-die
+decoupling, Spare cells and Decoupling in the plan) were reviewed by
+reading, for what they would break in the signed-off design or fail to do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RB-1
+     - The kit's decap cells are CORE SPACER cells placed with status
+       PLACED. The ECO stage runs ``remove_fillers``, which deletes every
+       unlocked spacer, and its ``filler_placement`` puts back fill cells
+       only, so the signed-off database and GDS would hold no decap, and
+       a later metal-only change that runs the same stage would remove
+       base-layer cells.
+     - high
+     - ``flow/decap.tcl`` inserts the decap after the global route and
+       its repairs, before the detailed route, and sets it LOCKED, which
+       filler removal keeps. Every gap keeps three sites at each end, and
+       gaps beside the SRAM pin registers stay empty, for the ECO's hold
+       buffers, sized drivers and diodes.
+     - RB1_FIGURES
+   * - RB-2
+     - The floorplan check requires every flip-flop to be a scan
+       flip-flop on a chain, and the scan shift simulation traces every
+       chain to a port in shift mode. About 100 plain or tied-clock spare
+       flip-flops fail both, and a tied-clock scan flip-flop stops the
+       chain stitcher. A later fix would also have to join a clock leaf
+       that already has the eight sinks that the kit's fanout limit
+       allows.
+     - medium
+     - The spare flip-flops are scan flip-flops clocked from ``clk``
+       before the tree is built, cleared by the core reset and stitched
+       into the ``clk`` chains, with no dont_touch (``flow/spares.tcl``).
+     - RB2_FIGURES
+   * - RB-3
+     - The workload's 0.52 nC a cycle at a 60 mV droop needs about
+       8.7 nF. About 0.66 mm2 of rows is free in the ninth pass, and the
+       kit's decap gives about 2.8 fF/um2, so filling every free site
+       gives about 1.9 nF.
+     - low
+     - The decap is sized from the free area that is left once the ECO's
+       room is kept, and the droop that it gives is reported as the
+       result (Decoupling in the plan).
+     - RB3_FIGURES

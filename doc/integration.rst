@@ -363,10 +363,32 @@ carries the line number of the last accepted LINE_START, the cause, a
 status sequence number, the counters (dropped samples, dropped lines,
 unknown words, aborted packets, and the dropped and committed blocks of
 each channel), the ledger and committed queue occupancy of each channel, and
-the number of lines accepted since ``rst_n``. A gap in the status sequence
-numbers shows a status packet lost to a downlink reset. The format is
-specified in Luapula-FDBAQ interface, Downlink packets (table Status
-packet).
+the number of lines accepted since ``rst_n``, and the die revision. A gap
+in the status sequence numbers shows a status packet lost to a downlink
+reset. The format is specified in Luapula-FDBAQ interface, Downlink
+packets (table Status packet).
+
+Revisions and spare cells
+-------------------------
+
+Word 0 of every status packet carries the die revision in bits ``[7:0]``:
+the base-layer revision in ``[7:4]`` and the metal revision in ``[3:0]``.
+Release 1.1 dies read 0x10, and release 1.0 dies read 0. Software should
+read the field from the first status packet after ``rst_n`` and key any
+revision-dependent behaviour on it.
+
+Each revision bit is driven by a tie cell with a tie cell of the other
+value abutting it, so a metal-only revision changes the field by moving
+Metal1 and Metal2 connections. Such a revision can also use the spare
+cells: 65 clusters across the standard-cell rows, the bank channels and
+the east corridor included, each within 150 um of every point of the
+rows. A cluster holds two scan flip-flops, two NAND2, two NOR2, an AOI21,
+an OAI21, an XOR2, a MUX2, two inverters and a buffer, with its own three
+tie cells. The spare gates' inputs are tied and their outputs are open.
+The spare flip-flops are clocked by ``clk``, cleared by the core reset and
+lie on the ``clk`` scan chains, so they are shifted and tested with the
+rest of the chip. The plan gives the cluster's derivation (Luapula-FDBAQ
+plan, Spare cells).
 
 Memory BIST
 -----------
@@ -380,8 +402,8 @@ procedure is:
    two-stage synchronizer and may rise at any time. The core pipeline and
    the downlink are then held in reset, ``dl_valid`` stays low and no
    receive word is taken.
-#. Wait for ``bist_done`` to rise, which takes the cycles given in the
-   table below after ``bist_en`` (85.5 us at 120 MHz).
+#. Wait for ``bist_done`` to rise, which takes 10,256 ``clk`` cycles after
+   ``bist_en`` (85.5 us at 120 MHz, table below).
 #. Read ``bist_fail`` while ``bist_done`` is high. It is stable for four
    cycles before ``bist_done`` rises, and high means that at least one SRAM
    failed. Both outputs hold until ``bist_en`` falls.
@@ -394,7 +416,7 @@ If ``bist_en`` falls before ``bist_done`` rises, BIST stops, both outputs
 stay low and the cause 4 packet still follows. Registers and rate tables
 are flip-flops and keep their values through BIST.
 
-.. list-table:: BIST duration, derived from the sequencer's RTL
+.. list-table:: BIST duration by part, derived from the sequencer's RTL
    :header-rows: 1
    :widths: 60 40
 
@@ -415,8 +437,10 @@ Each background takes 512 accesses for each of the two one-operation
 elements and 1,024 for each of the four two-operation elements, one access
 a cycle. The 256-word SRAMs take part in the first 256 addresses of each
 element, and the 512-word banks set the length. The interface rounds the
-total to about 10,260 cycles, and the bench allows 200 us. No run records
-the duration as measured. Gate-level simulation of BIST on the final
+total to about 10,260 cycles, and the bench allows 200 us. The bench
+measures each BIST from its ``bist_en`` edge to ``bist_done``, and in
+sign-off's gate-level simulation of the final netlist every full BIST took
+10,256 cycles, 85.46 us (run tenth-pass). Gate-level simulation of BIST on the final
 netlist, with a fault placed in each SRAM in turn, found every fault and
 ended with ``bist_fail`` clear when no fault was placed (run ninth-pass,
 see Memory BIST on the final netlist in the run records).

@@ -546,6 +546,477 @@ window under 30% with rectangles 1 to 5 um wide, 0.42 um from metal and
 from other fill and 1 um from the SRAMs, up to 30%. On the eighth pass's
 layout every window then reached 30.0% and the kit's density deck passed.
 
+Fill and timing
+---------------
+
+Sign-off extracts the database, which holds no fill, so the metal fill that
+the GDS steps add afterwards is not in the signed-off timing.
+``scripts/fill_timing.py`` reads the fill of a GDS (datatype 22 on Metal1 to
+TopMetal2), adds it to a copy of the database as one ground net of special
+wires and extracts that copy with sign-off's rules and the kit's cut
+resistances. It then times setup at slow and hold at fast in every mode, one
+mode and corner to a session, with sign-off's libraries, constraints and
+capacitance scale. Its extraction without fill reproduces sign-off's nominal
+SPEF net for net, so every change it reports is the fill's.
+
+Grounded fill is the worst case, since floating fill would couple a wire to
+its neighbours in series through the fill. The extraction rules hold no
+coupling term beyond the minimum spacing of 0.21 um, so fill at 0.42 um or
+more enters as capacitance to ground in either case.
+
+The rules give a minimum-width wire the capacitance below, in fF/um, with a
+neighbour on each side at the given spacing, and with metal over the wire
+and no neighbour within 2.52 um.
+
+.. list-table:: Capacitance of a minimum-width wire over the layer below (fF/um)
+   :header-rows: 1
+
+   * - Layer
+     - 0.42 um
+     - 1.05 um
+     - 2.1 um
+     - 2.52 um
+     - Metal above
+   * - Metal2
+     - 0.0878
+     - 0.0620
+     - 0.0575
+     - 0.0588
+     - 0.0789
+   * - Metal3
+     - 0.0860
+     - 0.0569
+     - 0.0500
+     - 0.0487
+     - 0.0770
+   * - Metal4
+     - 0.0865
+     - 0.0573
+     - 0.0480
+     - 0.0471
+     - 0.0758
+   * - Metal5
+     - 0.0860
+     - 0.0604
+     - 0.0482
+     - 0.0466
+     - 0.0619
+
+Fill on both sides of a Metal3 wire at the kit's 0.42 um adds up to
+0.037 fF/um, a fifth of that at 1.05 um and 3% of it at 2.1 um. Fill over
+the wire adds 0.028 fF/um wherever it covers the wire, and fill under it
+about as much. The fill of the layers above and below therefore loads the
+critical wires more than the fill beside them. With the release fill cut
+back 2 um beside the critical nets' wires, their added capacitance fell by
+41%, and cut back 2 um over and under them, by 80% (run fill-trials).
+
+On release 1.0's layout the fill adds 27.77 pF at nominal, 4.3% of the
+extracted 642.02 pF, and the kit's filler alone adds 11.14 pF. The largest
+addition is 43.9 fF on ``net21112`` (260.2 fF without fill). The 2,166 nets
+of the worst paths add 2,726 fF, 36.2 fF of it on ``net21810`` (run
+release-fill). The worst setup slack at slow drops by up to 0.200 ns (shift),
+no hold endpoint at fast loses more than 0.005 ns, and output hold gains,
+since the data paths to the pads slow down more than the forwarded clock's
+path.
+
+Critical nets
+~~~~~~~~~~~~~
+
+The critical nets are the nets of the 200 worst endpoints of each check
+(setup and output setup at slow, hold and output hold at fast) in every
+mode, taken from the timing without fill. They include the launch clock,
+data and capture clock paths, and for an output check the forwarded
+clock's path to its pad. ``scripts/net_wires.py`` writes their wire
+rectangles from the database. The markers step of ``flow/gds_fill.py``
+draws no-fill markers (datatype 23) 1.0 um beside each wire on its own
+layer and 0.5 um around it on the layers above and below. The kit's filler
+keeps out of the markers. The metal step fills each layer clear of them
+first, then fills beside the critical nets only in the windows still under
+30%, and removes the markers, so that the final GDS holds the keep-out
+markers alone.
+
+Markers that the metal step keeps out of in every window leave Metal2
+short of 30%, as the trials below show (run fill-trials). With the second
+round, every window of Metal1 to Metal5 reaches 30%, and only two Metal2
+windows take 0.011 mm2 of fill beside the critical nets.
+
+.. list-table:: Lowest Metal2 window with fixed markers (run fill-trials)
+   :header-rows: 1
+
+   * - Beside the wire
+     - Over and under
+     - Lowest Metal2 window
+   * - 2.0 um
+     - 2.0 um
+     - 25.77%
+   * - 1.5 um
+     - 1.5 um
+     - 26.76%
+   * - 1.0 um
+     - 1.0 um
+     - 27.74%
+   * - 2.0 um
+     - 0.5 um
+     - 27.56%
+   * - 1.0 um
+     - 0.5 um
+     - 28.59%
+
+The kit's filler draws 3.5 um squares on a 5 um pitch on Metal1 and Metal2
+and 4 um squares on a 6 um pitch on Metal3 to Metal5, then 1 um squares,
+each 0.42 um from metal and 1 um from TRANS. Its TopMetal squares are
+5 by 10 um, 3.0 um from TopMetal. It keeps out of the no-fill markers only,
+which is why the critical nets are marked before it runs.
+
+Results
+~~~~~~~
+
+.. list-table:: Worst slack with fill on release 1.0's layout, ns (run release-fill)
+   :header-rows: 1
+
+   * - Mode, check
+     - Without fill
+     - Release fill
+     - Critical nets kept clear
+   * - func and mbist, setup at slow
+     - +1.087
+     - +0.966
+     - +1.045
+   * - func and mbist, output setup at slow
+     - +0.596
+     - +0.566
+     - +0.594
+   * - func and mbist, hold at fast
+     - +0.121
+     - +0.118
+     - +0.119
+   * - func and mbist, output hold at fast
+     - +0.071
+     - +0.075
+     - +0.072
+   * - shift, setup at slow
+     - +0.865
+     - +0.665
+     - +0.803
+   * - shift, output setup at slow
+     - +14.275
+     - +14.215
+     - +14.259
+   * - shift, hold at fast
+     - +0.121
+     - +0.118
+     - +0.119
+   * - shift, output hold at fast
+     - +2.457
+     - +2.477
+     - +2.462
+   * - func and mbist, select lag at fast
+     - 1.025
+     - 1.057
+     - 1.034
+
+With the critical nets kept clear, the fill adds 23.98 pF to the chip and
+768 fF to the critical nets, and the worst setup path in shift (``rst_n``
+to ``u_core.u_dl_fifo``) carries 43 fF of fill instead of 130 fF. The fill
+area of each layer stays within 4% of the release's, the lowest window of
+each of Metal1 to Metal5 is at 30.00% as with the release fill, and the
+kit's density deck reports no violation.
+
+Die revision
+------------
+
+Status packet word 0 carries the die revision in bits ``[7:0]``, with the
+base-layer revision in ``[7:4]`` and the metal revision in ``[3:0]``. This
+release reads 0x10. Each bit is driven by a kit tie cell of its value in
+``rtl/die_revision.sv``, and a tie cell of the other value stands beside
+it with its output open. Both carry the keep attribute through synthesis
+and dont_touch from the floorplan on, so the tie fanout repair leaves
+them alone, and the placement step fixes each pair abutting in one row.
+A metal-only revision moves the bit's Metal1 and Metal2 connection from
+one tie to the other. The floorplan check's ``revision_ties`` item holds
+every pair to this.
+
+Spare cells
+-----------
+
+A metal-only fix of this design is small: a state or counter bit, a
+compare, a mux on a data bit or a gated enable. Each spare cluster holds
+the cells for one such fix.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - state or counter bit
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - enables, decodes
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - gated enable, set and clear terms
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compare, counter carry
+   * - ``sg13g2_mux2_1``
+     - 1
+     - data bit select
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - 1 each
+     - polarity
+   * - ``sg13g2_buf_2``
+     - 1
+     - fanout or delay
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 and 2
+     - input ties
+
+Every gate input is tied through the cluster's own tie cells, never to a
+rail, and every gate output is left open. Three ties carry the 24 inputs
+at eight each, the kit's fanout limit. The gates and ties stand FIRM in
+one row segment and carry dont_touch, so no repair takes them, and the
+ECO stage keeps their dont_touch. The two flip-flops are scan flip-flops
+like every other. They are clocked from ``clk`` before the tree is built,
+so the tree drives them, they are cleared by the core reset (the net that
+clears the other ``clk`` flip-flops), and the chain stitcher puts them on
+the ``clk`` chains, so that the floorplan and scan check and the scan shift
+simulation hold and a fix finds a tested flip-flop already clocked. They
+carry no dont_touch, since a dont_touch sink stops the tree builder, and
+their data inputs are tied low.
+
+Clusters are placed after global placement (``flow/spares.tcl``), on a
+200 um grid snapped to the nearest row and then added at the row point
+farthest from every cluster until each sampled row point is within 145 um.
+The bank channels and the east corridor are rows like the rest, and the
+keep-out has none. The floorplan check reports the cells by type and
+fails when a row point lies more than 150 um from the nearest cluster's
+centre (``spare_reach``).
+
+Decoupling
+----------
+
+The workload draws 74.7 mW from the core supply (run ninth-pass), which
+at 1.2 V and 120 MHz is a switched capacitance of
+P / (V\ :sup:`2` f) = 0.43 nF and a charge of P / (V f) = 0.52 nC a cycle.
+Most of that charge is drawn in the first nanoseconds after the clock
+edge, faster than the bond wires of the ten core supply pads can deliver
+it, so it comes from the capacitance between the rails on the die. Held to
+a 5% droop (60 mV), the charge would need 8.7 nF.
+
+The kit's decap cells were measured by an AC analysis of their
+transistors with the kit's typical models at 1.2 V: 35.5 fF for
+``sg13g2_decap_8`` (12.7 um\ :sup:`2`, 2.8 fF/um\ :sup:`2`) and 17.9 fF
+for ``sg13g2_decap_4`` (7.3 um\ :sup:`2`), within 0.3% at 1.08 V and
+1.32 V. The rows left free after global routing hold about 0.65 mm\
+:sup:`2` (356,555 sites in run ninth-pass), or 1.8 nF if every site took
+a decap_8, well short of 8.7 nF. The decap is therefore sized from the
+free area that is left once the ECO's room is kept, and the droop that it
+gives is the result.
+
+``flow/decap.tcl`` inserts the cells after the global route and its
+repairs, before the detailed route, since the kit's decap cells break the
+Metal1 rules beside routed cells. They are LOCKED, so the ECO stage's
+filler removal keeps them. Every gap between cells keeps three sites at
+each end for the ECO's hold buffers, sized drivers and antenna diodes, and
+a gap beside an SRAM pin register stays empty. Decap goes most densely
+where flip-flops and clock cells switch: in 40 um tiles with fewer of them
+than the median, a further third of each gap stays free. The bank channels,
+the clock leaves and the packers are the dense tiles.
+
+DECAP_FIGURES
+
+Clock trees
+-----------
+
+Each source clock enters through its own input pad (``sg13g2_IOPadIn``)
+and is distributed by the tree that OpenROAD's clock tree synthesis builds
+in the flow's clock tree step. The roots are ``sg13g2_buf_16`` and the
+buffers below them ``sg13g2_buf_8``, with sinks clustered in groups of
+eight and a buffer every 100 um along long branches (``CTS_ARGS`` in
+``flow/config.mk``). Below the pad, ``clk`` and ``dl_clk`` are split into
+a tree for the flip-flops and a tree for the other sinks (SRAM clock pins,
+clock gates and the downlink output stage). The tree builder balances short
+branches with dummy loads, which are buffers and inverters whose outputs
+are left open. After the tree is built, ``flow/post_cts.tcl`` inserts a
+delay cell in front of the clock pin of each rising-edge ``dl_clk`` output
+register, and ``flow/select_tree.tcl`` replaces the tree builder's buffers
+on the downlink data select (Downlink transmitter).
+
+Clock gates are ``sg13g2_slgcp_1`` cells, one in front of each channel's
+rate table, and each gate's output is the root of a tree of its own.
+``dl_fclk`` has no tree. It is ``dl_clk`` taken from the output-stage tree
+through the forwarding mux and the ``dl_fclk`` output pad.
+
+Levels count the cells between the input pad and the sink pin. Buffers,
+inverters, delay cells, clock gates and logic that the func mode holds
+open are counted. Dummy loads are listed with the tree cells.
+
+.. list-table:: Clock trees of the release 1.0 layout (run ninth-pass)
+   :header-rows: 1
+   :widths: 10 24 18 26 22
+
+   * - Clock
+     - Root
+     - Levels
+     - Tree cells
+     - Sinks
+   * - ``clk``
+     - east pad, two ``buf_16`` repeaters, then a ``buf_16`` for the
+       flip-flops and one for the SRAMs and gates
+     - 18 to 19 to the flip-flops, 11 to 12 behind the clock gates, 6 to
+       the SRAMs and the gates
+     - 7 ``buf_16``, 1,825 ``buf_8``, 2 ``sg13g2_slgcp_1``, 912 dummy
+       loads (241 ``buf_8``, 671 ``inv_1`` to ``inv_8``)
+     - 7,035 flip-flops, 20 SRAM clock pins (``A_CLK`` and
+       ``A_BIST_CLK`` of each SRAM), 2 clock gates
+   * - ``rx_clk``
+     - south-west pad, root ``buf_16`` on the pad's net
+     - 6 to 7
+     - 1 ``buf_16``, 117 ``buf_8``, 45 dummy loads
+     - 587 flip-flops
+   * - ``dl_clk``
+     - north pad, one ``buf_16`` repeater, then a ``buf_16`` for the
+       flip-flops and one for the output stage
+     - 9 to 10 to the flip-flops, 10 to 14 to the data mux selects
+     - 4 ``buf_16``, 41 ``buf_8``, 6 ``buf_4``, 17 ``inv_1``, 23
+       ``sg13g2_dlygate4sd3_1``, 2 ``sg13g2_nand2b``, 1 ``sg13g2_mux2_2``,
+       8 dummy loads
+     - 104 flip-flops (87 on the rising edge, 17 on the falling edge), 17
+       data mux selects, the ``dl_fclk`` port
+   * - ``dl_fclk``
+     - the ``dl_clk`` output-stage tree
+     - 5
+     - the forwarding mux
+     - the ``dl_fclk`` port
+
+Each falling-edge ``dl_clk`` register has an inverter of its own in front
+of its clock pin. The 23 delay cells are the 17 in front of the
+rising-edge output registers and the two three-stage delay lines of the
+data select. The select gates (``sg13g2_nand2b``) pass the delayed clock
+while ``test_mode`` is low, and the six ``buf_4`` are the select tree's
+leaf buffers.
+
+Insertion delay is the late arrival of a sink's active clock edge at its
+clock pin, measured from the clock's source port with propagated clocks,
+sign-off's extracted parasitics and Liberty at the corner and the func
+mode's constraints, whose 5% late derate it includes. A falling-edge sink
+is measured from the falling edge. Skew is the largest minus the smallest
+insertion delay of a group. Each entry below gives the minimum, mean and
+maximum insertion delay in ns, with the skew in parentheses.
+
+.. list-table:: Insertion delay and skew in func mode, release 1.0 layout (run ninth-pass)
+   :header-rows: 1
+   :widths: 28 8 22 21 21
+
+   * - Clock and sinks
+     - Sinks
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``clk``, all flip-flops
+     - 7,035
+     - 2.681, 3.242, 3.593 (0.912)
+     - 1.712, 2.068, 2.328 (0.616)
+     - 1.147, 1.406, 1.613 (0.466)
+   * - ``clk``, flip-flops behind the clock gates
+     - 768
+     - 2.681, 2.842, 2.876 (0.195)
+     - 1.712, 1.812, 1.834 (0.122)
+     - 1.147, 1.212, 1.226 (0.080)
+   * - ``clk``, other flip-flops
+     - 6,267
+     - 3.025, 3.291, 3.593 (0.568)
+     - 1.928, 2.099, 2.328 (0.400)
+     - 1.312, 1.429, 1.613 (0.301)
+   * - ``clk``, SRAM clock pins
+     - 20
+     - 1.702, 1.840, 1.911 (0.209)
+     - 1.100, 1.180, 1.221 (0.121)
+     - 0.747, 0.795, 0.827 (0.080)
+   * - ``clk``, clock gates
+     - 2
+     - 1.773 (0.000)
+     - 1.144 (0.000)
+     - 0.775 (0.000)
+   * - ``rx_clk``, flip-flops
+     - 587
+     - 1.519, 1.687, 1.809 (0.290)
+     - 0.947, 1.051, 1.127 (0.181)
+     - 0.623, 0.691, 0.741 (0.118)
+   * - ``dl_clk``, all flip-flops
+     - 104
+     - 1.870, 2.167, 2.738 (0.868)
+     - 1.188, 1.376, 1.746 (0.558)
+     - 0.801, 0.925, 1.163 (0.361)
+   * - ``dl_clk``, rising edge, no delay cell
+     - 70
+     - 1.870, 1.944, 2.047 (0.177)
+     - 1.188, 1.233, 1.296 (0.108)
+     - 0.801, 0.830, 0.870 (0.069)
+   * - ``dl_clk``, output registers behind delay cells
+     - 17
+     - 2.509, 2.562, 2.635 (0.126)
+     - 1.590, 1.623, 1.670 (0.079)
+     - 1.075, 1.096, 1.126 (0.051)
+   * - ``dl_clk``, falling edge
+     - 17
+     - 2.646, 2.688, 2.738 (0.091)
+     - 1.690, 1.716, 1.746 (0.056)
+     - 1.126, 1.143, 1.163 (0.037)
+   * - ``dl_clk``, data mux selects
+     - 17
+     - 4.247, 4.442, 4.664 (0.418)
+     - 2.642, 2.765, 2.910 (0.268)
+     - 1.741, 1.828, 1.932 (0.190)
+   * - ``dl_fclk`` at its port
+     - 1
+     - 5.902
+     - 3.665
+     - 2.575
+
+The SRAM clock pins and the clock gates of ``clk`` sit on the short tree,
+so at the slow corner the SRAMs are clocked 1.40 ns before the flip-flops
+on average (1.840 against 3.242 ns). This adds to the setup margin of the
+SRAM read paths and to the hold margin of the SRAM inputs, and takes as
+much from the other two checks. Each gate branch reaches its 384
+flip-flops in 11 or 12 levels against 18 or 19 elsewhere, so those
+flip-flops are clocked 0.45 ns ahead of the others on average at the slow
+corner. Within a branch the spread is 0.187 ns (channel 0) and 0.063 ns
+(channel 1) at the slow corner. The delay cells put the rising-edge output
+registers 0.62 ns behind the other rising-edge ``dl_clk`` registers on
+average at the slow corner (2.562 against 1.944 ns), 0.13 ns short of the
+falling-edge registers (2.688 ns).
+
+Sign-off allows 150 ps of clock slew at the typical corner. The worst
+flip-flop clock pin is at 125.4 ps on ``rx_clk``, the pin and value that
+sign-off reports, with 118.7 ps on ``clk`` and 123.7 ps on ``dl_clk``. The
+SRAM clock pins reach 137.4 ps.
+
+In the release 1.0 layout (run ninth-pass) at the typical corner, on the
+workload activity that sign-off uses for power, the trees take 30.79 mW of
+the chip's 141.49 mW (21.8%): ``clk`` 28.48 mW, ``rx_clk`` 1.80 mW and
+``dl_clk`` 0.51 mW. The dummy loads account for 2.26 mW of it. The
+workload never opens the rate-table clock gates, whose outputs do not
+toggle in its activity. The figure covers the tree cells' internal,
+switching and leakage power, the switching of the tree nets and of each
+input pad's core-side net. It leaves out the internal power of the sinks'
+clock pins and the output pads.
+
+The figures are made by ``scripts/clock_tree.sh`` (``make clock-report``),
+which runs ``scripts/clock_tree.tcl`` in one session for each corner on
+the final database and the sign-off run's parasitics and activity, and
+writes ``clock_tree.txt`` with one table for each clock and corner. It
+takes one session for each corner because with several corners loaded the
+timer mixes their clock latencies. The script fails on a missing database,
+SPEF or Liberty file, on a clock without sinks, on register sinks on the
+pad's own net (a database without a tree), on tree nets without parasitics
+or tree pins without activity, and on a line of the timer's annotation
+report that it cannot read.
+
 Timing budget
 -------------
 
@@ -585,6 +1056,8 @@ collar beside it; the merged set drove all SRAMs' BIST enables at 3.13 ns
 of slew in run seventh-pass. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit, and coverage (90% of lines and branches) runs in CI
-with the bench and the mutants.
+with the bench and the mutants. The one change since is the die revision
+of release 1.1 (commit d773893), whose reason is the metal-only revision
+that the spare cells serve (Die revision).
 
 .. include:: protocol_models.rst

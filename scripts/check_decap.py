@@ -5,18 +5,12 @@ import sys
 import klayout.db
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import BANK, failures, report  # noqa: E402
+
 # capacitance between the rails at 1.2 V, from an AC analysis of each cell's transistors with the
 # kit's typical models (1.08 V and 1.32 V within 0.3%)
 DECAP_FF = {"sg13g2_decap_8": 35.5, "sg13g2_decap_4": 17.9}
-BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-failures = []
-
-
-def report(name, passed, detail):
-    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-    if not passed:
-        failures.append(name)
 
 
 def describe(counts):
