@@ -8,39 +8,6 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
-# The tree builder can hang a flop on a trunk net whose buffer the legalizer put across a macro
-# row: four flops on 600 um level-8 nets saw 261 ps of clock slew against 150 (run trial-1.1). Such
-# a flop gets a leaf buffer of its own beside it, one level below the trunk like its neighbours
-set leaf 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
-  }
-  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
-  lassign [$driver getLocation] driver_x driver_y
-  foreach term [$net getITerms] {
-    set sink [$term getInst]
-    if {![$term isInputSignal] || ![[$sink getMaster] isSequential]} continue
-    lassign [$sink getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu 200]} continue
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_sink_$leaf]
-    set branch [odb::dbNet_create $block clknet_sink_$leaf]
-    $branch setSigType CLOCK
-    $term disconnect
-    $term connect $branch
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr leaf
-  }
-}
-puts "post_cts: $leaf flops far from their trunk buffer given a leaf buffer"
-
 # the select delay cells stay out of repair, now that the tree is built
 foreach inst [$block getInsts] {
   if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
