@@ -147,7 +147,38 @@ proc size_up_drivers {} {
   puts "eco: $sized drivers sized up and $buffered buffered for slew"
 }
 
+# A flop that the tree builder hung on a trunk net far from its buffer, across a macro row, gets
+# a leaf buffer of its own beside it: four such clock pins saw up to 261 ps against sign-off's 150 ps
+# at typical, and above 0.21 ns at slow (run trial-1.1). Rebuilding the tree for them instead
+# moved the SRAM clocks and cost 1.2 ns of setup (run trial-1.1b)
+proc leaf_buffers {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master findMTerm SCD] eq "NULL"} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [get_property [get_pins "[$inst getName]/CLK"] slew_max] <= 0.21} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_leaf_$count]
+    set leaf [odb::dbNet_create $block eco_clock_leaf_net_$count]
+    $leaf setSigType CLOCK
+    $net setDoNotTouch 0
+    $pin disconnect
+    $pin connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $net setDoNotTouch 1
+    $leaf setDoNotTouch 1
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "eco: $count flops given a clock leaf buffer"
+}
+
 global_route -start_incremental
+leaf_buffers
 size_up_drivers
 repair_timing -setup -skip_pin_swap -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -skip_pin_swap -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
