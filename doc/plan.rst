@@ -827,7 +827,22 @@ where flip-flops and clock cells switch: in 40 um tiles with fewer of them
 than the median, a further third of each gap stays free. The bank channels,
 the clock leaves and the packers are the dense tiles.
 
-DECAP_FIGURES
+In the release layout (run trial-1.1, and the same database in run
+tenth-pass) the rows hold 19,733 ``sg13g2_decap_8`` and 3,904
+``sg13g2_decap_4``, 0.770 nF in 0.279 mm\ :sup:`2`, 44% of the 346,120
+sites that were free after the global route's repairs. The idle logic adds
+its own capacitance between the rails. The extracted wires hold 0.642 nF
+and the cells' input pins 0.437 nF (release 1.0's typical SPEF and Liberty,
+run ninth-pass), and less the 0.43 nF that switches in a cycle this leaves
+about 0.65 nF. With 1.42 nF on the die, a cycle's 0.52 nC drawn before the
+bond wires deliver any of it would lower the supply by 0.37 V, 30% of
+VDD. That figure is the bound of this model and not a predicted droop,
+since the pads deliver part of the charge within the cycle. The SRAMs' and
+the wells' capacitance is not counted, and the supply's response with the
+package and bond wires has not been analysed. ``make decap-check`` holds
+the decap count alike on the database where it went in, the routed and
+the final database and the GDS, and fails when a decap cell is not
+LOCKED.
 
 Clock trees
 -----------
