@@ -151,15 +151,24 @@ proc size_up_drivers {} {
 # a leaf buffer of its own beside it: four such clock pins saw up to 261 ps against sign-off's 150 ps
 # at typical, and above 0.21 ns at slow (run trial-1.1). Rebuilding the tree for them instead
 # moved the SRAM clocks and cost 1.2 ns of setup (run trial-1.1b)
+# The flops are listed before any is buffered, since each buffer lightens its trunk net in the
+# estimate: taken one at a time, three of six flops on one dl_clk trunk were passed over and
+# ended at 157 ps (run trial-1.1c)
 proc leaf_buffers {} {
   set block [ord::get_db_block]
   set count 0
+  set slow {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$master findMTerm SCD] eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [get_property [get_pins "[$inst getName]/CLK"] slew_max] > 0.21} {
+      lappend slow $inst
+    }
+  }
+  foreach inst $slow {
     set pin [$inst findITerm CLK]
     set net [$pin getNet]
-    if {$net eq "NULL" || [get_property [get_pins "[$inst getName]/CLK"] slew_max] <= 0.21} continue
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_leaf_$count]
     set leaf [odb::dbNet_create $block eco_clock_leaf_net_$count]
     $leaf setSigType CLOCK
