@@ -71,8 +71,9 @@ foreach net [$block getNets] {
 # drive routes of up to 3.4 mm, and setup went from +0.383 to -0.823 ns (run sixth-pass)
 # Routed nets over their slew limit (the SRAMs' BIST data inputs behind buf_1 fanout buffers, and
 # the downlink select's gate, which the tree step took for a clock net) get their drivers sized
-# up against the extracted load until each pin has a tenth of its limit to spare, before hold
-# repair sees the faster drivers. A driver with no larger size gets a buffer beside it
+# up against the extracted load until each pin has a tenth of its limit to spare (a fifth on the
+# SRAM inputs), before hold repair sees the faster drivers. A driver with no larger size gets a
+# buffer beside it
 proc slew_misses {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -no_line_splits
@@ -80,7 +81,19 @@ proc slew_misses {} {
   set misses {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit]} {
-      dict set misses $pin $limit
+      dict set misses $pin [expr {0.9 * $limit}]
+    }
+  }
+  # SRAM inputs are held to 0.48 ns at slow, 80% of their 0.6 ns limit there, since the reroute
+  # after sizing lengthened five BIST data wires from under 0.54 to 0.63 ns (run trial-1.1d)
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} continue
+      set pin "[$inst getName]/[[$term getMTerm] getName]"
+      if {![dict exists $misses $pin] && [get_property [get_pins $pin] slew_max] > 0.48} {
+        dict set misses $pin 0.48
+      }
     }
   }
   return $misses
@@ -92,7 +105,7 @@ proc size_up_drivers {} {
   set sized 0
   set buffered 0
   set done {}
-  dict for {pin limit} [slew_misses] {
+  dict for {pin target} [slew_misses] {
     set term [$block findITerm $pin]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
     set net [$term getNet]
@@ -104,7 +117,7 @@ proc size_up_drivers {} {
     }
     if {$driver eq "" || [[$driver getMaster] isPad] || [[$driver getMaster] isBlock] || [dict exists $done $net]} continue
     dict set done $net 1
-    while {[get_property [get_pins $pin] slew_max] > 0.9 * $limit} {
+    while {[get_property [get_pins $pin] slew_max] > $target} {
       set master [[$driver getMaster] getName]
       set larger ""
       if {[regexp {^(.*_)([0-9]+)$} $master -> stem size] && ![string match sg13g2_dlygate* $master]} {
