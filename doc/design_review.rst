@@ -240,10 +240,11 @@ again by reading, against the area, current and timing budgets.
        placement. Clock buffers are not yet kept out of the channel rows.
      - floorplan check ``bank_channel_*_density``, 45.2% and 47.9%
        placed against 48.6%, 53.5% and 58.7% in the final database
-       against 70% (run ninth-pass); ``make current-density``, 0.858 of
-       the bound at worst, a rail stack, and 0.723 in the Via4 arrays
-       under the SRAMs' 6 um Metal5 straps (run ninth-pass). Clock
-       buffers in the channel rows are still allowed (open)
+       against 70% (run ninth-pass), 46.3% and 48.6% placed and 55.0% and
+       58.9% final in release 1.1 (run trial-1.1d); ``make
+       current-density-channels``, the channels' rail stacks at 1.25
+       times the workload, 0.259 of the bound at worst in channel 0 (a VSS Via3 array) and 0.779 in channel 1 (a VSS Via1 array), against 0.931 in the whole chip (run trial-1.1d). Clock buffers stay allowed
+       in the channel rows, and the finding is closed on these figures
    * - FR-2
      - Nothing kept the SRAM read-data, write-data and address registers
        at their pins. A read-data register at the channel's west mouth
@@ -302,7 +303,11 @@ reading, for what they would break in the signed-off design or fail to do.
        filler removal keeps. Every gap keeps three sites at each end, and
        gaps beside the SRAM pin registers stay empty, for the ECO's hold
        buffers, sized drivers and diodes.
-     - RB1_FIGURES
+     - ``make decap-check``: 19,733 ``sg13g2_decap_8`` and 3,904
+       ``sg13g2_decap_4``, 0.770 nF, all LOCKED, alike on the database
+       where they went in, the routed and the final database and in the
+       GDS (run trial-1.1d); the check failed on release 1.0's final
+       database and GDS, which hold none
    * - RB-2
      - The floorplan check requires every flip-flop to be a scan
        flip-flop on a chain, and the scan shift simulation traces every
@@ -315,7 +320,11 @@ reading, for what they would break in the signed-off design or fail to do.
      - The spare flip-flops are scan flip-flops clocked from ``clk``
        before the tree is built, cleared by the core reset and stitched
        into the ``clk`` chains, with no dont_touch (``flow/spares.tcl``).
-     - RB2_FIGURES
+     - floorplan and scan check on the placed and the final database, 7,856
+       of 7,856 scan flip-flops on a chain, the clk chains within one flop
+       of each other, 65 spare clusters with every row point within 138 um
+       (at most 150); scan shift simulation of the final database, every
+       chain clean (run trial-1.1d)
    * - RB-3
      - The workload's 0.52 nC a cycle at a 60 mV droop needs about
        8.7 nF. About 0.66 mm2 of rows is free in the ninth pass, and the
@@ -325,4 +334,6 @@ reading, for what they would break in the signed-off design or fail to do.
      - The decap is sized from the free area that is left once the ECO's
        room is kept, and the droop that it gives is reported as the
        result (Decoupling in the plan).
-     - RB3_FIGURES
+     - Decoupling in the plan: 0.770 nF placed, about 0.65 nF of idle
+       logic besides, which bounds a cycle's drop at 0.37 V if the pads
+       delivered none of its charge (run trial-1.1d)

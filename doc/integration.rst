@@ -13,10 +13,13 @@ ninth-pass) or in a Run column. The runs are listed in the run table of
 the run records (Runs). Measured figures come from sign-off analysis and
 simulation, and nothing has been measured on silicon. Figures without a
 run are values of the plan, the constraints or the kit's libraries, or
-are derived as stated where they appear. The chip is signed off: the
-layout of run ninth-pass, with its GDS stage redone with the flow's own
-metal fill, ended SIGNOFF PASS with nothing on the pending list. What is
-limited is listed under Limits and open items.
+are derived as stated where they appear. Release 1.0 is signed off on
+the layout of run ninth-pass. Release 1.1 adds the die revision, spare
+cells and decap in the base layers, and its layout (run trial-1.1d) is
+signed off as the release run records, on the working checkout's build.
+Figures of run ninth-pass stand where release 1.1 does not change them
+(the pads' and supplies' figures of the same workload). What is limited
+is listed under Limits and open items.
 
 Supplies
 --------
@@ -109,9 +112,19 @@ as data in ``flow/pad_map.txt``.
 The plan provides for 83 mA a rail (104 mA at 1.25 times) in the core, and
 sign-off's limit for static drop is 1.6% at the workload. The bound for
 current density is 70% of the limits in the kit's LEF. The pads take the
-difference between the two power figures, 66.77 mW (run ninth-pass). The
-kit's pad libraries give a pad's power for both of its supplies together,
-and the IOVDD current has not been reported separately.
+difference between the two power figures, 66.77 mW (run ninth-pass).
+
+IOVDD and IOVSS carry the current of the output pads. At sign-off's
+workload the 20 output pads put 45.85 mW of switching power into their
+10 pF board loads at 3.3 V, so IOVDD supplies 13.90 mA and IOVSS takes the
+same current back, 20.20 mA with the pads' internal power, which the pad
+library draws from IOVDD almost wholly (run ninth-pass, ``make
+power-report``). Each net is one ring, so each output pad's current is
+shared between the two supply pads of the net on either side of it in
+inverse proportion to the ring length to each, a ring of even resistance
+with the bond wires and package left out. The north IOVDD pad then carries
+12.38 mA and the east one 7.82 mA, the north IOVSS pad 12.63 mA and the
+east one 7.57 mA, all with the internal power.
 
 The power-integrity record of run ninth-pass gives the current of each
 core supply pad. The five pads of a rail share the rail's current
@@ -526,19 +539,19 @@ every 800 um window at 30% or more on Metal2 to Metal5.
      - Figure
      - Run
    * - Fill in the timing
-     - sign-off's extraction does not see the GDS fill, which stands
-       0.42 um from signal wires at the closest
-     - ninth-pass
+     - with the final GDS's fill extracted, setup at slow loses 0.032 ns
+       in func and 0.055 ns in shift, and hold at fast at most 0.002 ns
+       (``make fill-timing``); the fill keeps 1 um beside and 0.5 um over
+       and under the critical nets
+     - trial-1.1d
    * - Kit DRC coverage
-     - the kit's extra rules are not run for a design of this size, and
-       the maximal deck's fill rules were run on one 400 um window only
-     - ninth-pass
-   * - IOVDD current
-     - not reported separately (Supplies)
-     - ninth-pass
-   * - BIST duration
-     - derived from the RTL, not measured (Memory BIST)
-     -
+     - the kit's full deck, its extra rules and fill rules included, is
+       run outside sign-off (``signoff/fdbaq_chip_full_drc.toml``)
+     - full-drc-1.1
+   * - Clean-checkout run of release 1.1
+     - not run; release 1.1 is signed off on the working checkout's
+       layout (Luapula-FDBAQ run records, Release 1.1)
+     - trial-1.1d
    * - Scan test
      - shift only, no capture mode constrained and no patterns generated
      -

@@ -1021,6 +1021,13 @@ switching and leakage power, the switching of the tree nets and of each
 input pad's core-side net. It leaves out the internal power of the sinks'
 clock pins and the output pads.
 
+In release 1.1 (run trial-1.1d) ``clk`` reaches 7,165 flip-flops, the 130
+spare flip-flops among them, in 12 to 19 levels, with insertion delays of
+2.770, 3.268 and 3.654 ns (skew 0.884 ns) at slow, 1.772, 2.084 and
+2.383 ns (0.611 ns) at typical and 1.194, 1.418 and 1.664 ns (0.470 ns) at
+fast. Eleven flip-flops that the tree builder had hung on trunk nets
+across a bank row have a leaf buffer of their own from the ECO stage.
+
 The figures are made by ``scripts/clock_tree.sh`` (``make clock-report``),
 which runs ``scripts/clock_tree.tcl`` in one session for each corner on
 the final database and the sign-off run's parasitics and activity, and

@@ -246,3 +246,39 @@ standard-cell utilization of the core, macros included.
      - 0 router; kit deck clean with the fill step (db3397b), 16 fill windows without it
      - 57.1% placed, 59.9% routed
      - Ninth pass: SIGNOFF PASS
+   * - trial-1.1
+     - sealed and filled GDS with spares, die revision and decap, full sign-off (working checkout)
+     - +0.711 (func, slow)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 57.7% placed, 60.5% routed
+     - Release 1.1
+   * - trial-1.1b
+     - ECO (abandoned): leaf buffers after the tree for every far sink
+     - -0.462 before the ECO, +0.099 after (flow)
+     -
+     -
+     - 0
+     - not run
+     - 57.7%
+     - Release 1.1
+   * - trial-1.1c
+     - trial-1.1's routed database through the ECO with clock leaf buffers, fill kept off the critical nets
+     - +0.736 (flow, after the ECO)
+     -
+     - +0.066 (flow)
+     - 0
+     - not run
+     - 57.7%
+     - Release 1.1
+   * - trial-1.1d
+     - the same with all slow clock pins buffered and SRAM input margin; full sign-off and release run
+     - +0.711 (func, slow; +0.736 shift)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 57.7% placed
+     - Release 1.1
