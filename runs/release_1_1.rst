@@ -63,9 +63,7 @@ Passes
        marker; 3,505 s on release 1.0 (4 threads)
    * - full-drc-1.1d
      - the same on trial-1.1d's GDS
-     - started with the release run and not finished when this record
-       was written: the density deck and five of the six extra-rule
-       parts had ended with no marker, the sixth was still running
+     - PASS, 863 KLayout rules, no marker (2,833 s on 4 threads)
 
 No ``make signoff`` from a clean checkout of the release commit was run:
 each of trial-1.1 to trial-1.1d found a fault that needed a change of

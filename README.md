@@ -59,7 +59,7 @@ and the ninth pass's record.
 | Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 143.32 mW with pads; 63.78 mA a rail, 79.73 mA at 1.25 times; core pads 8.6 to 18.6 mA on VDD and 10.4 to 14.5 mA on VSS; IOVDD and IOVSS 13.90 mA each at the workload, 20.20 mA with the pads' internal power | trial-1.1d (`make peak-power`, `make power-report`) |
 | DC current density | at most 70% of the LEF limit at 1.25 times peak | 0.931 of that bound at worst (a VSS Via2 of a rail stack); in the bank channels 0.259 and 0.779 | trial-1.1d (`make current-density`, `make current-density-channels`) |
 | Antenna | no net over the kit's ratios | 0 nets | trial-1.1d |
-| DRC | the kit's deck clean | clean, the metal fill step's windows at 30.0% or more; the kit's full deck with its extra rules clean on release 1.0's and trial-1.1's layouts | trial-1.1d, full-drc-1.0, full-drc-1.1 |
+| DRC | the kit's deck clean | clean, the metal fill step's windows at 30.0% or more; the kit's full deck with its extra rules (863 rules) clean on release 1.0's and on release 1.1's layout | trial-1.1d, full-drc-1.0, full-drc-1.1d |
 | LVS | clean | 24 of 24 items | trial-1.1d |
 | Memory BIST, final netlist | a fault in each SRAM found | 10 of 10 SRAMs; every full BIST 10,256 cycles (85.46 us) at gate level | trial-1.1 (sign-off gatesim) |
 | RTL coverage | 90% of lines and branches | 99.7% lines, 96.5% branches, the design's own bench | trial-1.1d (sign-off coverage) |
