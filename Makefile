@@ -7,6 +7,9 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include flow/views.mk
 include tests/tests.mk
+include flow/eco_metal.mk
+include eco/eco.mk
+include flow/digest.mk
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(NUM_CORES)

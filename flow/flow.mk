@@ -89,7 +89,7 @@ TIMING_DATABASE ?= 4_cts.odb
 timing:
 	for mode in func shift mbist; do for corner in slow fast; do \
 	  log=timing_$(basename $(TIMING_DATABASE))_$${mode}_$$corner; \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) CORNERS=$$corner TIMING_MODE=$$mode \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) CORNERS=$$corner TIMING_MODE=$$mode RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
 	    TIMING_DATABASE=$(TIMING_DATABASE) RUN_LOG_NAME_STEM=$$log > /dev/null; \
 	  grep -q "^timing: done" $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/$$log.log || exit 1; \
 	done; done

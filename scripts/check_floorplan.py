@@ -710,35 +710,50 @@ def check_spares(block):
            f"the farthest row point{place} is {worst_um:.0f} um from the nearest cluster (at most {SPARE_REACH:g})")
 
 
-def check_revision(block):
+def released_revision(rtl):
+    text = open(os.path.join(rtl, "die_revision.sv")).read()
+    match = re.search(r"REVISION\s*=\s*8'h([0-9a-fA-F]{2})", text)
+    if not match:
+        raise RuntimeError(f"no REVISION value in {rtl}/die_revision.sv")
+    return int(match.group(1), 16)
+
+
+# each bit is driven by the tie of the released value, and the other tie's output is open
+def check_revision(block, revision):
     bits = collections.defaultdict(dict)
     for inst in block.getInsts():
-        match = re.match(r"(.*u_revision\..*)u_(value|other)$", inst.getName())
+        match = re.match(r"(.*u_revision\..*bit_tie\\\[(\d)\\\].*)u_(value|other)$", inst.getName())
         if match and inst.getMaster().getName() in ("sg13g2_tiehi", "sg13g2_tielo"):
-            bits[match.group(1)][match.group(2)] = inst
+            bits[int(match.group(2))][match.group(3)] = inst
     problems = []
     for bit, pair in sorted(bits.items()):
         if set(pair) != {"value", "other"}:
-            problems.append(f"{bit} has {', '.join(pair) or 'no tie'} only")
+            problems.append(f"bit {bit} has {', '.join(pair) or 'no tie'} only")
             continue
         value, other = rect(pair["value"].getBBox()), rect(pair["other"].getBBox())
         if pair["value"].getMaster().getName() == pair["other"].getMaster().getName():
-            problems.append(f"{bit} ties are of one value")
+            problems.append(f"bit {bit} ties are of one value")
         if value.yMin() != other.yMin() or (value.xMax() != other.xMin() and other.xMax() != value.xMin()):
-            problems.append(f"{bit} ties do not abut")
-        output = pair["other"].getITerms()
-        if any(term.isOutputSignal() and term.getNet() and loads(term.getNet()) for term in output):
-            problems.append(f"{bit} spare tie drives a load")
+            problems.append(f"bit {bit} ties do not abut")
+        wanted = "sg13g2_tiehi" if revision >> bit & 1 else "sg13g2_tielo"
+        for inst in pair.values():
+            driving = any(term.isOutputSignal() and term.getNet() and loads(term.getNet()) for term in inst.getITerms())
+            if inst.getMaster().getName() == wanted and not driving:
+                problems.append(f"bit {bit}: {wanted} {inst.getName()} drives no load")
+            if inst.getMaster().getName() != wanted and driving:
+                problems.append(f"bit {bit}: {inst.getMaster().getName()} {inst.getName()} drives a load")
     report("revision_ties", len(bits) == 8 and not problems,
-           f"{len(bits)} die revision bits, each tie abutting its tie of the other value"
+           f"{len(bits)} die revision bits for 0x{revision:02x}, each tie abutting its tie of the other value, "
+           f"the tie of the released value driving the bit and the other open"
            + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: openroad -python scripts/check_floorplan.py DATABASE CONFIG")
+    if len(sys.argv) not in (3, 5) or len(sys.argv) == 5 and sys.argv[3] != "--rtl":
+        print("usage: openroad -python scripts/check_floorplan.py DATABASE CONFIG [--rtl FOLDER]")
         return 2
-    database, config = sys.argv[1:]
+    database, config = sys.argv[1:3]
+    revision = released_revision(sys.argv[4] if len(sys.argv) == 5 else "rtl")
     settings = read_settings(config)
     if not os.path.isfile(database):
         raise RuntimeError(f"there is no database {database}")
@@ -763,7 +778,7 @@ def main():
     check_output_muxes(block, settings)
     check_scan(block, settings)
     check_spares(block)
-    check_revision(block)
+    check_revision(block, revision)
 
     print(f"floorplan check: {len(failures)} failed" + (f" ({', '.join(failures)})" if failures else ""))
     return 1 if failures else 0

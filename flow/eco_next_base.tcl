@@ -1,0 +1,320 @@
+# Kept for the next base revision, and not run: flow/eco.tcl with SRAM inputs given a gate area
+# and the antenna rounds run on ratios 10% under the kit's (run trial-1.2a). It adds diodes in
+# the base layers, so release 1.2's metal-only change cannot take it.
+# ECO stage on the routed database: timing repair from extracted parasitics, then
+# an incremental route of the nets that changed, fill and supply connection again.
+# Reads 5_route.odb and writes 5_4_eco.odb; run by 'make eco' through the flow's run target.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/corner_rc.tcl
+set_thread_count $::env(NUM_CORES)
+source $::env(FASTROUTE_TCL)
+source [file dirname [info script]]/route_layers.tcl
+set block [ord::get_db_block]
+
+# one extraction serves both corners, each with its capacitance scale. It was made in a session
+# of its own (flow/eco_extract.tcl)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [corner_spef $::env(RESULTS_DIR)/5_4_eco.spef $corner]
+}
+
+proc summary {stage} {
+  puts "eco $stage: setup [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]] ns, hold [format %.3f [expr {1e9 * [sta::worst_slack_cmd min]}]] ns,\
+ slew [sta::max_slew_violation_count] and capacitance [sta::max_capacitance_violation_count] violations"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3
+}
+
+summary "before"
+
+# the downlink select line, the output registers' clock delay cells, the spare gates and the die
+# revision's ties keep their place; fill and the routed nets that repair leaves alone keep their wires
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_dl_tx.u_select_delay* [$inst getName]] || [string match u_core.u_dl_tx.u_clock_delay_* [$inst getName]]
+      || [string match u_core.u_dl_tx.east_select_delay_* [$inst getName]]
+      || ([string match spare_* [$inst getName]] && ![string match *_flop_* [$inst getName]])
+      || [string match *u_revision* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  } else {
+    $inst setDoNotTouch 0
+  }
+}
+# the clock trees keep their buffers. Pin swapping broke on a kept net (ODB-0372), so repair
+# swaps no pins
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+remove_fillers
+
+# remember every instance's place and every net's connections, to find what repair changed
+proc connections {net} {
+  return [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set joined {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set joined [$net getName] [connections $net]
+  }
+}
+
+# Electrical repair stays with the global route's stage. Here a new net has no extracted
+# parasitics, so repair_design sized its buffers for the pin loads alone: 62 buf_1 cells came to
+# drive routes of up to 3.4 mm, and setup went from +0.383 to -0.823 ns (run sixth-pass)
+# Routed nets over their slew limit (the SRAMs' BIST data inputs behind buf_1 fanout buffers, and
+# the downlink select's gate, which the tree step took for a clock net) get their drivers sized
+# up against the extracted load until each pin has a tenth of its limit to spare (a fifth on the
+# SRAM inputs), before hold repair sees the faster drivers. A driver with no larger size gets a
+# buffer beside it
+proc slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set misses {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit]} {
+      dict set misses $pin [expr {0.9 * $limit}]
+    }
+  }
+  # SRAM inputs are held to 0.48 ns at slow, 80% of their 0.6 ns limit there, since the reroute
+  # after sizing lengthened five BIST data wires from under 0.54 to 0.63 ns (run trial-1.1d)
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} continue
+      set pin "[$inst getName]/[[$term getMTerm] getName]"
+      if {![dict exists $misses $pin] && [get_property [get_pins $pin] slew_max] > 0.48} {
+        dict set misses $pin 0.48
+      }
+    }
+  }
+  return $misses
+}
+
+set ::slew_buffers 0
+proc size_up_drivers {} {
+  set block [ord::get_db_block]
+  set sized 0
+  set buffered 0
+  set done {}
+  dict for {pin target} [slew_misses] {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isPad] || [[$driver getMaster] isBlock] || [dict exists $done $net]} continue
+    dict set done $net 1
+    while {[get_property [get_pins $pin] slew_max] > $target} {
+      set master [[$driver getMaster] getName]
+      set larger ""
+      if {[regexp {^(.*_)([0-9]+)$} $master -> stem size] && ![string match sg13g2_dlygate* $master]} {
+        foreach step {2 4 8 16} {
+          if {$step > $size && [[ord::get_db] findMaster $stem$step] ne "NULL"} {
+            set larger $stem$step
+            break
+          }
+        }
+      }
+      if {$larger ne ""} {
+        replace_cell [$driver getName] $larger
+        incr sized
+        continue
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_slew_buffer_$::slew_buffers]
+      set output [odb::dbNet_create $block eco_slew_net_$::slew_buffers]
+      incr ::slew_buffers
+      # a kept net (the data select, which the tree step took for a clock) is released for the
+      # rewiring only, and both halves are kept again with its type
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $output setSigType [$net getSigType]
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          $other disconnect
+          $other connect $output
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $net setDoNotTouch $kept
+      $output setDoNotTouch $kept
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      incr buffered
+      break
+    }
+  }
+  puts "eco: $sized drivers sized up and $buffered buffered for slew"
+}
+
+# A flop that the tree builder hung on a trunk net far from its buffer, across a macro row, gets
+# a leaf buffer of its own beside it: four such clock pins saw up to 261 ps against sign-off's 150 ps
+# at typical, and above 0.21 ns at slow (run trial-1.1). Rebuilding the tree for them instead
+# moved the SRAM clocks and cost 1.2 ns of setup (run trial-1.1b)
+# The flops are listed before any is buffered, since each buffer lightens its trunk net in the
+# estimate: taken one at a time, three of six flops on one dl_clk trunk were passed over and
+# ended at 157 ps (run trial-1.1c)
+proc leaf_buffers {} {
+  set block [ord::get_db_block]
+  set count 0
+  set slow {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master findMTerm SCD] eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [get_property [get_pins "[$inst getName]/CLK"] slew_max] > 0.21} {
+      lappend slow $inst
+    }
+  }
+  foreach inst $slow {
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_leaf_$count]
+    set leaf [odb::dbNet_create $block eco_clock_leaf_net_$count]
+    $leaf setSigType CLOCK
+    $net setDoNotTouch 0
+    $pin disconnect
+    $pin connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $net setDoNotTouch 1
+    $leaf setDoNotTouch 1
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "eco: $count flops given a clock leaf buffer"
+}
+
+global_route -start_incremental
+leaf_buffers
+size_up_drivers
+repair_timing -setup -skip_pin_swap -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -skip_pin_swap -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+size_up_drivers
+# only new and resized cells move in legalization: the others are locked around it
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets of every new, resized or moved cell lose their wires, so that the router takes them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+# and every net whose pins changed: inserted buffers, swapped pins, new nets
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK} && (![dict exists $joined $name] || [dict get $joined $name] ne [connections $net])} {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+# the incremental route takes the changed nets only; it may leave congestion for the detailed
+# router to resolve rather than search without end
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+# The SRAM abstracts give no gate area, so the antenna check cannot see the gates behind their
+# inputs. Each input gets 0.20 um2, the poly over active of an A_DIN input in the kit's GDS
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {![string match RM_IHPSG13_* [$master getName]]} {
+      continue
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        if {![$mterm hasDefaultAntennaModel]} {
+          $mterm createDefaultAntennaModel
+        }
+        [$mterm getDefaultAntennaModel] addGateAreaEntry 0.20
+      }
+    }
+  }
+}
+
+# The antenna check leaves out Metal1 and the macros' own wires, and its -ratio_margin reaches no
+# net that the check passes, so gates at 0.5% and 2.9% over the kit's ratio in its deck read
+# 199.95 and 195.49 here (run antenna-layers-1.1). The rounds below run on ratios 10% under the
+# kit's, which are restored before the last check and the database
+set antenna_rules {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    set rule [$layer getDefaultAntennaRule]
+    lappend antenna_rules [list $rule [$rule getCAR] [$rule getPAR]]
+    $rule setCAR [expr {0.9 * [$rule getCAR]}]
+    $rule setPAR [expr {0.9 * [$rule getPAR]}]
+  }
+}
+
+# Rerouted long nets can break the antenna rules again. One round of diodes left 2 of 4 nets
+# (run seventh-pass), so up to three rounds, each with a further route
+for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_margin.log] > 0} {incr round} {
+  if {![repair_antennas]} break
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+}
+foreach entry $antenna_rules {
+  lassign $entry rule car par
+  $rule setCAR $car
+  $rule setPAR $par
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# the figures after repair, from an extraction that comes after the database is written
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [corner_spef $::env(RESULTS_DIR)/5_4_eco_after.spef $corner]
+}
+summary "after"
+puts "eco: done"
