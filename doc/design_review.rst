@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it. A second review of the
-plan added five cases. Each row gives the failing case, its severity, the
+plan added five cases, and the plans of releases 1.1 and 1.2 were reviewed
+in turn. Each row gives the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their ``+test`` argument; flow checks by their make target.
 
@@ -337,3 +338,89 @@ reading, for what they would break in the signed-off design or fail to do.
      - Decoupling in the plan: 0.770 nF placed, about 0.65 nF of idle
        logic besides, which bounds a cycle's drop at 0.37 V if the pads
        delivered none of its charge (run trial-1.1d)
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2, a metal-only revision of release 1.1 that clears two Metal3
+antenna gates and sets the metal revision to 1, was reviewed by reading,
+for what would stop it on the frozen base of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - Destroying the wires of the two antenna nets and of revision bit
+       0 and routing them again with the incremental global route and
+       the detailed router up to Metal5 moves neighbours and clock
+       trunks. OpenROAD reads the two nets at 199.95 and 195.49 against
+       200, so its antenna repair sees nothing, and the router may lay
+       the long Metal3 run again. The frozen Metal5 check fails, or the
+       mask list grows.
+     - high
+     - The three nets' wires are edited explicitly
+       (``flow/eco_metal.py``): the revision bit's Via1 moves to the
+       abutting tie-high on a Metal2 jog, and each long Metal3 run is cut
+       four tracks from its gate's end and bridged on Metal4. No other
+       net is routed, and Via4 is one of the frozen layers.
+     - the ECO's frozen check with Via4 to TopMetal2 frozen, 9 of 9
+       items; cells added, removed, resized and moved 0, nets re-routed
+       3 (runs trial-1.2, clean-1.2)
+   * - RC-2
+     - The GDS recipe takes the nets of the 200 worst endpoints of each
+       check from the new database, keeps fill off their wires and fills
+       Metal1 to TopMetal2 again over the whole chip. A jumper on a
+       critical net, or any move in the slack ranking, moves fill on
+       Metal5 and the TopMetal layers, which the frozen check cannot see
+       because the database holds no fill.
+     - high
+     - The 1.2 GDS is release 1.1's with the change's wires taken out
+       and put in, and the fill of the touched metal layers redone only
+       within 3 um of what changed (``flow/eco_gds.py``), followed by
+       the density and DRC decks.
+     - the per-layer comparison with release 1.1's digest: every layer
+       but Metal1 to Metal4, Via1 and Via3 equal, Via2 equal too
+       (``make eco-masks``); sign-off's DRC with density (runs trial-1.2,
+       clean-1.2)
+   * - RC-3
+     - The project's checks read the base's results folder, where the
+       per-layer antenna check fails on release 1.1's two gates. On the
+       1.2 database the die revision pair check fails bit 0, since the
+       tie that was the spare now drives the bit.
+     - medium
+     - The checks take the 1.2 database and GDS, and the pair check
+       judges each pair by the released value of the RTL it is given:
+       the tie of that value drives the bit and the other's output is
+       open.
+     - every project check passes on the 1.2 layout in ``make signoff``
+       (run clean-1.2); the pair check fails on release 1.1's database
+       judged at 0x11 (run revision-pairs)
+   * - RC-4
+     - A spare NAND2 input has about 0.24 um2 of gate and a spare can be
+       138 um from the logic, so a new route of about 200 um can reach
+       the ratio that broke release 1.1, while the cut input tie leaves
+       the gate with no diffusion until its driver joins. The rehearsal
+       passes on frozen, equivalence, LVS and timing while the spares
+       could not carry a real fix.
+     - medium
+     - The rehearsal uses a spare near the reach limit and runs
+       sign-off's DRC and antenna checks and the per-layer antenna
+       check, with a jumper on the new wire where needed.
+     - run rehearsal-1.2 (``runs/spare_rehearsal.rst``)
+   * - RC-5
+     - The clean build of release 1.1 took 2 h 05 min before the
+       per-layer antenna step existed. A full base with all its checks,
+       then the metal change, a synthesis of the patched RTL and every
+       check again, comes to 3.5 to 4 hours.
+     - low
+     - The base is built to its GDS at the thread count that built
+       release 1.1 and proved by the digest, and sign-off and the
+       project's checks run on the 1.2 layout alone.
+     - the clean build's time in the release record (run clean-1.2,
+       ``runs/release_1_2.rst``)

@@ -17,7 +17,9 @@ are derived as stated where they appear. Release 1.0 is signed off on
 the layout of run ninth-pass. Release 1.1 adds the die revision, spare
 cells and decap in the base layers, and its layout is signed off on the
 build of run clean-1.1, made from a clean checkout of the release commit
-(the same layout as run trial-1.1d).
+(the same layout as run trial-1.1d). Release 1.2 is a metal-only
+revision of release 1.1, signed off on the build of run clean-1.2, and
+release 1.1's figures stand for it except where this document gives 1.2's.
 Figures of run ninth-pass stand where release 1.1 does not change them
 (the pads' and supplies' figures of the same workload). What is limited
 is listed under Limits and open items.
@@ -387,9 +389,11 @@ Revisions and spare cells
 
 Word 0 of every status packet carries the die revision in bits ``[7:0]``:
 the base-layer revision in ``[7:4]`` and the metal revision in ``[3:0]``.
-Release 1.1 dies read 0x10, and release 1.0 dies read 0. Software should
-read the field from the first status packet after ``rst_n`` and key any
-revision-dependent behaviour on it.
+Release 1.2 dies read 0x11, release 1.1 dies read 0x10, and release 1.0
+dies read 0. Software should read the field from the first status packet
+after ``rst_n`` and key any revision-dependent behaviour on it. Release
+1.2 differs from release 1.1 in its revision field and in two antenna
+jumpers alone, so the two behave alike in every other way.
 
 Each revision bit is driven by a tie cell with a tie cell of the other
 value abutting it, so a metal-only revision changes the field by moving
@@ -403,6 +407,27 @@ The spare flip-flops are clocked by ``clk``, cleared by the core reset and
 lie on the ``clk`` scan chains, so they are shifted and tested with the
 rest of the chip. The plan gives the cluster's derivation (Luapula-FDBAQ
 plan, Spare cells).
+
+Release 1.2 is the first metal-only revision. It is made on release 1.1's
+final database, which ``make`` rebuilds from the committed sources and
+proves against the per-layer digest of release 1.1's GDS. Its masks are
+the six that differ from release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mask
+     - Change
+   * - Metal1, Via1, Metal2
+     - revision bit 0: the Via1 on the tie-low's output moves to the
+       abutting tie-high's, joined by a Metal2 jog; fill round it redone
+   * - Metal3, Via3, Metal4
+     - two long Metal3 runs cut beside their gates and bridged on Metal4
+       by a 1.92 um jumper with a Via3 at each end; fill round them redone
+
+Every other layer, Via2 and Via4 to TopMetal2 included, equals release
+1.1's (``make eco-masks``, ``runs/release_1_2.rst``).
 
 Memory BIST
 -----------
@@ -553,10 +578,10 @@ every 800 um window at 30% or more on Metal2 to Metal5.
      - read with a diode counted only from the metal that joins it, two
        gates exceed the kit's ratio without a diode at Metal3 (205.7 and
        200.9 against 200): an SRAM ``A_DIN`` input and a flip-flop ``D``
-       input, each with its diode or driver joined through Metal4; not
-       repaired in release 1.1, and repaired by the ECO stage after it
-       (``make antenna-layers``)
-     - antenna-layers-1.1, trial-1.2a
+       input, each with its diode or driver joined through Metal4, in
+       release 1.1; none in release 1.2, whose Metal4 jumpers split the
+       long Metal3 runs (``make antenna-layers``)
+     - antenna-layers-1.1, clean-1.2
    * - Scan test
      - shift only, no capture mode constrained and no patterns generated
      -

@@ -318,3 +318,39 @@ standard-cell utilization of the core, macros included.
      - 0; antenna per layer 0 markers
      - 60.6% routed
      - Release 1.1
+   * - eco-bench
+     - sign-off lock, design and bench on the copy patched to 0x11, and on a copy with the RTL left at 0x10
+     -
+     -
+     -
+     -
+     -
+     -
+     - ECO bench
+   * - digest-1.1
+     - per-layer digest of clean-1.1's GDS, repeated, after a rewrite and with one Metal5 shape moved
+     -
+     -
+     -
+     -
+     - 62 layers; the moved shape fails
+     -
+     - GDS digest
+   * - trial-1.2
+     - release 1.2's metal change, GDS, views and ECO sign-off on a copy of clean-1.1's base; antenna per layer, digest and masks
+     - +0.711 (func, slow)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0; antenna per layer 0 markers
+     - 60.6% routed
+     - Release 1.2
+   * - revision-pairs
+     - die revision pair check on clean-1.1's database at 0x10 and 0x11, and on trial-1.2's at 0x11
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.2

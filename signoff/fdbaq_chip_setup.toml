@@ -1,3 +1,5 @@
+# the corners, macros, modes and crossings of signoff/fdbaq_chip.toml, for the ECO configuration;
+# the base keeps its own copy, since scripts/fill_timing.py of the base flow reads the corners there
 # kit SRAM and pad views at every corner; the kit ships its SRAM fast view at -55 C only
 [[corner]]
 name = "slow_1p08V_125C"
