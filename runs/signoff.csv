@@ -14,3 +14,18 @@ fdbaq_chip,setup_slack_ns,0.711205
 fdbaq_chip,synth_cells,47121
 fdbaq_chip,timed_endpoints,73545
 fdbaq_chip,wire_length_um,3.68848e+06
+fdbaq_chip_eco,bench_rx_msps,100
+fdbaq_chip_eco,cell_area_um2,968984
+fdbaq_chip_eco,core_area_um2,3.08213e+06
+fdbaq_chip_eco,die_area_um2,6.09102e+06
+fdbaq_chip_eco,excepted_endpoints,17944
+fdbaq_chip_eco,exceptions,26
+fdbaq_chip_eco,hold_slack_ns,0.049667
+fdbaq_chip_eco,max_delays_ns,8.333
+fdbaq_chip_eco,multicycles,7
+fdbaq_chip_eco,period_ns,8.333
+fdbaq_chip_eco,power_mw,143.32
+fdbaq_chip_eco,setup_slack_ns,0.711205
+fdbaq_chip_eco,synth_cells,47121
+fdbaq_chip_eco,timed_endpoints,73545
+fdbaq_chip_eco,wire_length_um,3.68848e+06

@@ -7,32 +7,31 @@ samples at one of five rates with a flexible dynamic block-adaptive
 quantizer, and sends the coded blocks as packets over a 16-bit DDR downlink.
 The core runs at 120 MHz with ten SRAMs inside a ring of 75 pads.
 
-<img src="runs/release_1_1.png" width="420" alt="routed, sealed and filled chip of release 1.1: SRAMs dark, cells green, TopMetal straps and pads in colour, the keep-out hatched">
+<img src="runs/release_1_2.png" width="420" alt="routed, sealed and filled chip of release 1.2: SRAMs dark, cells green, TopMetal straps and pads in colour, the keep-out hatched">
 
-**Release 1.1** (`runs/release_1_1.rst`) adds to the signed-off release 1.0
-what a later metal-only change needs, in the base layers: a die revision
-in status packet word 0 `[7:0]` (base layer 1, metal 0), each bit a tie
-cell with one of the other value abutting it; 65 spare clusters of 16
-cells (two scan flip-flops on the `clk` chains, eleven gates and three
-ties) within 150 um of every point of the rows; and 0.770 nF of LOCKED
-decap that the ECO stage keeps. It also closes the hand-off gaps found in
-1.0: a clock tree record of our own, the metal fill in the timing (the
-fill now keeps clear of the critical nets), the kit's full DRC deck, the
-bank channels' rail stacks at 1.25 times the workload (FR-1), the BIST
-duration at gate level and the IO pads' currents. Timing, outline, pad
-map and every locked limit are those of 1.0.
+**Release 1.2** (`runs/release_1_2.rst`) is a metal-only revision of
+release 1.1. Read per layer, with a diode counted only from the metal that
+joins it, two gates of release 1.1 exceed the kit's antenna ratio at
+Metal3 (205.7 and 200.9 against 200). Release 1.2 cuts each long Metal3
+run beside its gate and bridges it on Metal4, and moves die revision bit 0
+to its abutting tie-high, so status word 0 `[7:0]` reads 0x11 (base layer
+1, metal 1). No cell is added, removed, moved or resized, and three nets
+are re-routed. Six masks change: Metal1, Via1, Metal2, Metal3, Via3 and
+Metal4. Every other layer equals release 1.1's, by a per-layer digest of
+its GDS. The RTL and test changes are `eco/revision_0x11.patch`, which
+make applies to a copy, and the 1.2 layout has its own sign-off
+configuration, `signoff/fdbaq_chip_eco.toml`, with a `[frozen]` table
+against release 1.1's final database.
 
-**Release 1.1 is commit 3af5484.** `make signoff` from a clean checkout
-of it (run clean-1.1, 2 h 05 min at 8 threads) rebuilt the layout from
-synthesis to the sealed and filled GDS, passed all 19 steps with the
-recording sign-off run at SIGNOFF PASS, and `signoff run --release` in a
-second clean checkout of it on that build ended SIGNOFF PASS with 31
-checks passing, the lock and the release bars included. The layout
-is that of run trial-1.1d in the working checkout, where it took four
-runs, each ending in a change of the flow: the views came out
-byte-identical and the GDS equal record for record but for its date
-stamps. `signoff/pending` is empty. To build a 1.1 die, check out 3af5484
-and run `make signoff`.
+**Release 1.2** is signed off on the build of run clean-1.2; its commit and runs are in `runs/release_1_2.rst`.
+
+**Release 1.1 is commit 3af5484** (`runs/release_1_1.rst`). It added the
+die revision, 65 spare clusters of 16 cells within 150 um of every point
+of the rows, and 0.770 nF of LOCKED decap to release 1.0, in the base
+layers. `make signoff` from a clean checkout of it (run clean-1.1, 2 h 05
+min at 8 threads) and `signoff run --release` on that build both ended
+SIGNOFF PASS. To build a 1.1 die, check out 3af5484 and run `make
+signoff`. Release 1.2's `make signoff` rebuilds the same base layers.
 
 **Release 1.0 is commit db3397b** (`runs/release_1_0.rst`), signed off by
 `signoff run --release` and by `make signoff` from a clean checkout of it
@@ -41,33 +40,34 @@ db3397b and run `make signoff`.
 
 ## Targets and results
 
-Figures are release 1.1's, from run clean-1.1 (`make signoff` from a clean
-checkout of 3af5484, `runs/release_1_1.rst`), which equal trial-1.1d's in
-the working checkout; release 1.0's are in `runs/release_1_0.rst` and the
-ninth pass's record.
+Figures are release 1.2's, from run clean-1.2 (`make signoff` at the
+release commit, `runs/release_1_2.rst`), where the metal change leaves
+them at release 1.1's values (run clean-1.1, `runs/release_1_1.rst`);
+release 1.0's are in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | met: setup +0.711 ns in func and mbist (an output path) and +0.736 ns in shift at slow, +2.640 ns at typical, +3.689 ns at fast; with the GDS fill extracted +0.768 ns on the core's paths in func and +0.681 ns in shift | clean-1.1 (sign-off, `make fill-timing`) |
-| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup +0.711 ns at slow, output hold +0.050 ns at fast; select lag 2.288 ns at slow and 0.964 ns at fast | clean-1.1 |
-| Receive inputs | 4.5 ns of 10 ns | met in every mode and corner; port skew at most 0.541 ns | clean-1.1 |
-| Hold, slow and fast corners | no violation | met: +0.349 ns at slow, +0.050 ns at fast (output hold), +0.066 ns inside the core | clean-1.1 |
-| Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | clean-1.1 (sign-off bench) |
-| Size | about 31,000 cells | 36,378 logic cells, 47,121 with buffers; 52,520 placed with the tree, repair, diodes and 1,040 spare cells | clean-1.1 |
-| Starting utilization | 53%, square die, near pad-limited | 57.7% placed, 60.6% routed; die 2,468 um square (6.09 mm2 against the 6.2 mm2 goal) | clean-1.1 |
-| Routability | no global-route overflow | 0 overflow, 0 router markers after the detailed route and the ECO | clean-1.1 |
-| Electrical | Liberty slew, capacitance and fanout limits | 0 pins over at every corner in every mode (pads' board load excepted) | clean-1.1 |
-| Clock slew | at most 150 ps at typical | 131.6 ps | clean-1.1 |
-| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | 0.266% on VDD, 0.283% (3.39 mV) on VSS at the workload | clean-1.1 (`runs/power_integrity.txt`) |
-| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 143.32 mW with pads; 63.78 mA a rail, 79.73 mA at 1.25 times; core pads 8.6 to 18.6 mA on VDD and 10.4 to 14.5 mA on VSS; IOVDD and IOVSS 13.90 mA each at the workload, 20.20 mA with the pads' internal power | clean-1.1 (`make peak-power`, `make power-report`) |
-| DC current density | at most 70% of the LEF limit at 1.25 times peak | 0.931 of that bound at worst (a VSS Via2 of a rail stack); in the bank channels 0.259 and 0.779 | clean-1.1 (`make current-density`, `make current-density-channels`) |
-| Antenna | no net over the kit's ratios | 0 nets | clean-1.1 |
-| DRC | the kit's deck clean | clean, the metal fill step's windows at 30.0% or more; the kit's full deck with its extra rules (863 rules) clean on release 1.0's and on release 1.1's layout | clean-1.1, full-drc-1.0, full-drc-1.1d |
-| LVS | clean | 24 of 24 items | clean-1.1 |
-| Memory BIST, final netlist | a fault in each SRAM found | 10 of 10 SRAMs; every full BIST 10,256 cycles (85.46 us) at gate level | clean-1.1 (sign-off gatesim) |
-| RTL coverage | 90% of lines and branches | 99.7% lines, 96.5% branches, the design's own bench | clean-1.1 (sign-off coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20), the design's own bench | clean-1.1 (sign-off mutants) |
-| Spare cells and decap (release 1.1) | about 1.5% of the placed cells within about 150 um of every row point; decap from the free rows | 65 clusters, 1,040 cells (2.0%), every sampled row point within 138 um; 0.770 nF of LOCKED decap, alike in every database and the GDS | clean-1.1 (`make floorplan-check`, `make decap-check`) |
+| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | met: setup +0.711 ns in func and mbist (an output path) and +0.736 ns in shift at slow, +2.640 ns at typical, +3.689 ns at fast; with the GDS fill extracted +0.768 ns on the core's paths in func and +0.681 ns in shift | clean-1.2 (sign-off, `make fill-timing`) |
+| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup +0.711 ns at slow, output hold +0.050 ns at fast; select lag 2.288 ns at slow and 0.964 ns at fast | clean-1.2 |
+| Receive inputs | 4.5 ns of 10 ns | met in every mode and corner; port skew at most 0.541 ns | clean-1.2 |
+| Hold, slow and fast corners | no violation | met: +0.349 ns at slow, +0.050 ns at fast (output hold), +0.066 ns inside the core | clean-1.2 |
+| Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | clean-1.2 (sign-off bench) |
+| Size | about 31,000 cells | 36,378 logic cells, 47,121 with buffers; 52,520 placed with the tree, repair, diodes and 1,040 spare cells | clean-1.2 |
+| Starting utilization | 53%, square die, near pad-limited | 57.7% placed, 60.6% routed; die 2,468 um square (6.09 mm2 against the 6.2 mm2 goal) | clean-1.2 |
+| Routability | no global-route overflow | 0 overflow, 0 router markers after the detailed route and the ECO | clean-1.2 |
+| Electrical | Liberty slew, capacitance and fanout limits | 0 pins over at every corner in every mode (pads' board load excepted) | clean-1.2 |
+| Clock slew | at most 150 ps at typical | 131.6 ps | clean-1.2 |
+| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | 0.266% on VDD, 0.283% (3.39 mV) on VSS at the workload | clean-1.2 (`runs/power_integrity.txt`) |
+| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 143.32 mW with pads; 63.78 mA a rail, 79.73 mA at 1.25 times; core pads 8.6 to 18.6 mA on VDD and 10.4 to 14.5 mA on VSS; IOVDD and IOVSS 13.90 mA each at the workload, 20.20 mA with the pads' internal power | clean-1.2 (`make peak-power`, `make power-report`) |
+| DC current density | at most 70% of the LEF limit at 1.25 times peak | 0.931 of that bound at worst (a VSS Via2 of a rail stack); in the bank channels 0.259 and 0.779 | clean-1.2 (`make current-density`, `make current-density-channels`) |
+| Antenna | no net over the kit's ratios | 0 nets in sign-off; read per layer with a diode counted only from the metal that joins it, 0 gates over the kit's ratio (release 1.1: two at Metal3, 205.7 and 200.9) | clean-1.2 (sign-off, `make antenna-layers`) |
+| DRC | the kit's deck clean | clean, the metal fill step's windows at 30.0% or more; the kit's full deck with its extra rules (863 rules) clean on release 1.0's and on release 1.1's layout | clean-1.2, full-drc-1.0, full-drc-1.1d |
+| LVS | clean | 24 of 24 items | clean-1.2 |
+| Memory BIST, final netlist | a fault in each SRAM found | 10 of 10 SRAMs; every full BIST 10,256 cycles (85.46 us) at gate level | clean-1.2 (sign-off gatesim) |
+| RTL coverage | 90% of lines and branches | 99.7% lines, 96.5% branches, the design's own bench | clean-1.2 (sign-off coverage) |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20), the design's own bench | clean-1.2 (sign-off mutants) |
+| Spare cells and decap (release 1.1) | about 1.5% of the placed cells within about 150 um of every row point; decap from the free rows | 65 clusters, 1,040 cells (2.0%), every sampled row point within 138 um; 0.770 nF of LOCKED decap, alike in every database and the GDS | clean-1.2 (`make floorplan-check`, `make decap-check`) |
+| Die revision (release 1.2) | metal revision 1, status word 0 `[7:0]` 0x11, by metal alone | 0x11 in every status packet of the patched bench; cells added, removed, resized and moved 0, nets re-routed 3; six masks differ from release 1.1 (Metal1, Via1, Metal2, Metal3, Via3, Metal4), every other layer equal | clean-1.2 (ECO sign-off `frozen`, `make eco-masks`) |
 
 The chip is one flat level: there is no hardened block, so sign-off's
 timing is the flat timing of the whole chip and the `levels` check has no
@@ -111,23 +111,25 @@ the specification fixes in a run of the bench's length; the reason for
 each is in `tb/README.rst` (Surviving mutants). The sigma comparator that
 survived release 1.0's draw was proved equivalent in this one.
 
-Open: read per layer, with a diode counted only from the metal that
-joins it, two gates of the release 1.1 layout exceed the kit's antenna
-ratio at Metal3 (205.7 and 200.9 against 200; `make antenna-layers`, run
-antenna-layers-1.1 in `runs/release_1_1.rst`). Sign-off's antenna check
-and the kit's deck pass them. The ECO stage after the release gives the
-SRAM inputs a gate area and repairs antennas on ratios 10% under the
-kit's, and run trial-1.2a of that ECO on release 1.1's routed database
-left no marker, with sign-off passing but for its record. Release 1.1's
-layout is not repaired. `make signoff` at the commits after 3af5484
-builds the repaired layout. Its views were not built in the trial; where
-they differ from the committed ones, sign-off's `rebuilt` item fails
-until the next release commits them. The decap bounds a cycle's supply
-drop only if the pads delivered none of its charge; the supply's response
-with package and bond wires has not been analysed. The spare cells are
-2.0% of the placed cells, against about 1.5% planned, because covering the
-rows within 150 um took 65 clusters and the kit's fanout limit three ties
-a cluster.
+Added in release 1.2 (`runs/release_1_2.rst`): the metal change
+(`flow/eco_metal.py`, `flow/eco_wires.py`), the 1.2 GDS made from 1.1's
+(`flow/eco_gds.py`), the per-layer digest of release 1.1's GDS and the
+mask comparison (`scripts/gds_digest.py`, `runs/gds_digest.rst`), the
+patched copy and its bench (`runs/eco_bench.rst`), which CI runs beside
+the base's, and the die revision pair check judged by the released value.
+The review of the release 1.2 plan (RC-1 to RC-5 in
+`doc/design_review.rst`) is covered by these runs. The ECO stage that gave
+the SRAM inputs a gate area and repaired antennas under the kit's ratios
+(run trial-1.2a) adds diodes in the base layers, so it is kept as
+`flow/eco_next_base.patch` for the next base revision.
+
+A spare-cell change was rehearsed once on the same base and not released (run rehearsal-1.2, `runs/spare_rehearsal.rst`).
+
+Open: the decap bounds a cycle's supply drop only if the pads delivered
+none of its charge; the supply's response with package and bond wires has
+not been analysed. The spare cells are 2.0% of the placed cells, against
+about 1.5% planned, because covering the rows within 150 um took 65
+clusters and the kit's fanout limit three ties a cluster.
 The top routing layer is not bounded by the locked limits, since the
 chip's ports are its bond pads on TopMetal2; the floorplan check's
 `signal_wires` item holds the rule that no signal is routed above Metal5.
@@ -153,7 +155,7 @@ also needs Debian's `rumur`.
 | `make floorplan-check` | utilization, keep-out, pads, macro columns, bank-channel density, nets across macro groups, SRAM output wires, signal layers, supplies and scan chains of the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | trace and shift every scan chain of a database (`SCAN_ODB=...`) |
-| `make cts`, `make route`, `make eco`, `make gds` | the flow on through the clock tree, routing, the ECO stage on the routed database (`flow/eco.tcl`) and a sealed, filled GDS |
+| `make cts`, `make route`, `make eco`, `make gds` | the base flow on through the clock tree, routing, the ECO stage on the routed database (`flow/eco.tcl`) and a sealed, filled GDS |
 | `make timing TIMING_DATABASE=6_final.odb` | worst paths, port-register skew and the downlink output muxes' select lag (DR-11), one mode and one corner a session |
 | `make current-density`, `make peak-power` | the project's checks on the full sign-off run's current files and power figures |
 | `make power-report` | the power-integrity record of the full sign-off run: drop per rail with a drop map, current density per layer and via class, each supply pad's current |
@@ -165,7 +167,10 @@ also needs Debian's `rumur`.
 | `signoff run signoff/fdbaq_chip_full_drc.toml --only drc` | the kit's full DRC deck, extra rules included (about an hour) |
 | `make views`, `make pad-map` | the hand-off views of the final database (GDS, netlists, LEF abstract, Liberty and SPEF at three corners, SDC of each mode) in `build/views`, and the pad map checked against the database and `flow/pad_map.txt` |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
-| `make signoff` | from the sources to a sealed, filled GDS and the hand-off views, then the full sign-off run (recording its figures in `runs/signoff.csv`) and the project's own checks on that database: ECO marker, global-route overflow, floorplan, scan and spare check of the placed and of the final database, decap check, scan shift simulation, four-state run, current density of the chip and of the bank channels, peak power, power record, clock tree record, fill in the timing, antenna per layer (added after release 1.1), timing reports, layout and placement pictures (2 h 05 min on 8 threads in run clean-1.1, before the antenna step) |
+| `make eco-copy`, `make eco-bench` | the copy of the sources with `eco/*.patch` applied in `build/eco/src`, and sign-off's lock, design and bench checks on it |
+| `make base-digest`, `make eco-masks` | the base's GDS against release 1.1's per-layer digest, and release 1.2's GDS against it with only Metal1 to Metal4 and Via1 to Via3 free to differ |
+| `make eco-synth`, `make eco-metal`, `make eco-gds`, `make eco-views` | the patched RTL's synthesis, the metal change on the base's final database, the 1.2 GDS made from 1.1's, and the 1.2 views in `build/eco/views` |
+| `make signoff` | release 1.1's base from the sources to its sealed, filled GDS at 8 threads, proved by the digest; then release 1.2's metal change, GDS, masks and views, the ECO's sign-off run (recording its figures in `runs/signoff.csv`), the slews at the bridged gates, and the project's own checks on the 1.2 database and GDS: ECO marker, global-route overflow, floorplan, scan, spare and die revision check of the placed and of the final database, decap check, scan shift simulation, four-state run, current density of the chip and of the bank channels, peak power, power record, clock tree record, fill in the timing, antenna per layer, timing reports, layout and placement pictures (run clean-1.2, `runs/release_1_2.rst`) |
 
 ## Layout of the repository
 
@@ -180,4 +185,5 @@ also needs Debian's `rumur`.
 | `signoff/` | sign-off configuration, the locked limits, pending items |
 | `doc/` | specification, plan, review table, protocol models |
 | `runs/` | run table and records |
-| `views/` | hand-off views that sign-off compares with each run's rebuilt ones |
+| `views/` | release 1.2's hand-off views, which the ECO's sign-off compares with each run's rebuilt ones |
+| `eco/` | release 1.2's RTL and test patch, applied to a copy by `make eco-copy` |
