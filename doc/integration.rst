@@ -429,6 +429,22 @@ the six that differ from release 1.1's:
 Every other layer, Via2 and Via4 to TopMetal2 included, equals release
 1.1's (``make eco-masks``, ``runs/release_1_2.rst``).
 
+A gate change on the spares follows the procedure of run rehearsal-1.2
+(``runs/spare_rehearsal.rst``), which inverted ``rx_ctl`` at the receive
+capture with a spare inverter 139.6 um from its load and was not
+released. The RTL change is written as a patch applied after
+``eco/*.patch`` (``scripts/eco_copy.py --patch``) and synthesized as the
+equivalence reference. The netlist change is given to
+``flow/eco_metal.py`` as ``--spare-change``: ``flow/eco_spare.py`` takes
+the nearest free spare of the type whose pins can be reached, cuts its
+input ties, joins its pins, and routes the changed nets alone with every
+other net held as special wires, up to Metal4. It checks the new wires'
+antenna ratios per layer and routes them on Metal2 and Metal3 alone when
+they are too high. The GDS step, the ECO's sign-off (frozen, equivalence,
+LVS, DRC, antenna, timing) and the per-layer antenna check then run as for
+release 1.2. In the rehearsal every one of them passed, with 6 nets
+re-routed and no jumper needed.
+
 Memory BIST
 -----------
 

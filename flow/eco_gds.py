@@ -56,7 +56,7 @@ def vias(entries):
 
 def segments(entries):
     found = [entry for entry in entries if entry["what"] == "segment"]
-    odd = [entry for entry in entries if entry["what"] not in ("segment",) and not entry["what"].startswith("via ")]
+    odd = [entry for entry in entries if entry["what"] not in ("segment", "patch") and not entry["what"].startswith("via ")]
     if odd:
         fail(f"{len(odd)} shapes of a kind that is not handled, first {odd[0]}")
     return found
@@ -86,6 +86,18 @@ for entry in segments(delta["removed"]):
     top.shapes(index).erase(matches[0])
     removed_boxes.append((entry["layer"], target))
 
+# patches, which the flow streams as boxes with the net's name
+for entry in [entry for entry in delta["removed"] if entry["what"] == "patch"]:
+    index = layout.find_layer(NUMBERS[entry["layer"]], 0)
+    target = kdb.Box(*entry["box"])
+    matches = [shape for shape in top.shapes(index).each_overlapping(target)
+               if shape.is_box() and shape.bbox() == target
+               and dict(layout.properties(shape.prop_id)).get(1) == net_name(entry["net"])]
+    if len(matches) != 1:
+        fail(f"{entry['net']}: {len(matches)} boxes on {entry['layer']} at {target} in the base GDS")
+    top.shapes(index).erase(matches[0])
+    removed_boxes.append((entry["layer"], target))
+
 for (net, via, x, y), entries in vias(delta["removed"]).items():
     cell = layout.cell(f"VIA_{via}")
     matches = [instance for instance in top.each_overlapping_inst(kdb.Box(x - 1, y - 1, x + 1, y + 1))
@@ -101,6 +113,11 @@ added_boxes = []
 for entry in segments(delta["added"]):
     properties = layout.properties_id([[1, net_name(entry["net"])]])
     top.shapes(layout.layer(NUMBERS[entry["layer"]], 0)).insert(path_of(entry), properties)
+    added_boxes.append((entry["layer"], kdb.Box(*entry["box"])))
+
+for entry in [entry for entry in delta["added"] if entry["what"] == "patch"]:
+    properties = layout.properties_id([[1, net_name(entry["net"])]])
+    top.shapes(layout.layer(NUMBERS[entry["layer"]], 0)).insert(kdb.Box(*entry["box"]), properties)
     added_boxes.append((entry["layer"], kdb.Box(*entry["box"])))
 
 for (net, via, x, y), entries in vias(delta["added"]).items():

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import glob
 import json
 import os
@@ -34,8 +35,7 @@ def copy_tree(source):
 
 
 # fuzz is refused outright, since patch applies a fuzzy hunk with exit status 0
-def apply_patches(source):
-    patches = sorted(glob.glob("eco/*.patch"))
+def apply_patches(source, patches):
     if not patches:
         fail("no patch in eco/")
     for name in patches:
@@ -77,14 +77,26 @@ def rewrite_design(design):
 
 
 def main():
+    global ECO, SOURCE, CASES
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--patch", action="append", help="a patch to apply after eco/*.patch, in the order given")
+    parser.add_argument("--out", default=ECO, help="folder for the copy (src) and its design.json")
+    args = parser.parse_args()
     os.chdir(ROOT)
+    ECO = args.out
+    SOURCE = ECO + "/src"
+    CASES = SOURCE + "/tests/cases"
+    patches = sorted(glob.glob("eco/*.patch")) + (args.patch or [])
+    for name in patches:
+        if not os.path.isfile(name):
+            fail("no patch %s" % name)
 
     # a copy that fails must leave no design file behind for sign-off to read
     design_file = os.path.join(ECO, "design.json")
     if os.path.exists(design_file):
         os.remove(design_file)
     copy_tree(SOURCE)
-    apply_patches(SOURCE)
+    apply_patches(SOURCE, patches)
 
     with open("design.json") as base:
         design = rewrite_design(json.load(base))
