@@ -354,3 +354,30 @@ standard-cell utilization of the core, macros included.
      -
      -
      - Release 1.2
+   * - clean-1.2
+     - ``make signoff`` in a clean clone (9d1c249, completed at fe256e9 after the fill step's corner table was put back): base rebuilt and proved by digest, release 1.2's metal change, recording ECO sign-off and project checks
+     - +0.711 (func, slow; +0.736 shift)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0; antenna per layer 0 markers
+     - 60.6% routed
+     - Release 1.2
+   * - release-1.2-clean
+     - ``signoff run --release`` on the ECO configuration in a clean clone of 64c0d5b on clean-1.2's build
+     - +0.711
+     - 0
+     - +0.050
+     -
+     - 0
+     -
+     - Release 1.2
+   * - rehearsal-1.2
+     - a spare inverter mapped onto ``rx_ctl`` 139.6 um away, on release 1.2's change, scratch sign-off and per-layer antenna (not released)
+     - +0.711
+     - 0
+     - +0.050
+     -
+     - 0; antenna per layer 0 markers
+     -
+     - Spare rehearsal

@@ -116,6 +116,24 @@ differ, and so the masks to be made, are::
 
 That is six masks: Metal1, Via1, Metal2, Metal3, Via3 and Metal4.
 
+Release
+-------
+
+Release 1.2 is commit 64c0d5b. Its flow, RTL, patch and configuration
+files are those of fe256e9, on which run clean-1.2 built and checked the
+layout; 64c0d5b adds the recorded figures and the picture. The base's
+build took 58 min to the finished database and 10 min for the seal ring,
+fill and digest, at 8 threads. The metal change, its GDS, masks and views
+took 3 min, the recording sign-off 37 min and the project's checks 39
+min. The figures of clean-1.2 equal trial-1.2's. The project's checks on
+the 1.2 layout, as printed::
+
+  floorplan-final    revision_ties: 8 die revision bits for 0x11, ... PASS
+  current density    worst ratio 0.931 (VSS Via2 of a rail stack); channels 0.259 and 0.779
+  fill-timing        setup at slow +0.768 func, +0.681 shift with the fill extracted
+  antenna-layers     antenna per layer: 0 markers on 0 gate shapes, PASS
+  jumper-slews       A_DIN[13] ^ 0.41 v 0.34; fifo_wr_data[3] D ^ 0.45 v 0.37 (ns, slow)
+
 Checks seen to fail
 -------------------
 
@@ -157,6 +175,29 @@ Runs
        because the views were still being built, and ``record`` because
        ``runs/signoff.csv`` had no row for the ECO; antenna per layer 0
        markers; base digest equal on 62 layers, masks as above
+   * - clean-1.2
+     - ``make signoff NUM_CORES=8`` in a clean clone: first at 9d1c249,
+       which built the base from synthesis to its finished database in
+       58 min and then stopped in make gds's fill step, because the fill
+       step of the base flow reads the corners from
+       ``signoff/fdbaq_chip.toml`` and they had moved to an included file
+       (the steps after it ran on an unfilled GDS and are not counted);
+       then, in the same clone at fe256e9, which puts that file back as
+       release 1.1 had it, ``make signoff`` again, whose base stages were
+       up to date and which ran the fill step and every later step
+       (15:05 to 16:33)
+     - 27 of 27 steps passed; base digest equal to release 1.1's on 62
+       layers; masks as above; views byte-identical to trial-1.2's;
+       recording sign-off SIGNOFF PASS, 30 checks; every project check
+       passed, antenna per layer 0 markers
+   * - release-1.2-clean
+     - ``signoff run signoff/fdbaq_chip_eco.toml --release -j 6`` in a
+       clean clone of 64c0d5b (fe256e9 with clean-1.2's recorded figures
+       and picture) under ``/work``, with the lock beside it, on
+       clean-1.2's build
+     - SIGNOFF PASS, 32 checks passed with the release bars, lock 1 of 1,
+       rebuilt 8 of 8, record 17 of 17, mutants 2 of 2; levels and faults
+       not applicable (32 min)
    * - revision-pairs
      - ``scripts/check_floorplan.py`` on clean-1.1's final database with
        the RTL at 0x10 and at 0x11, and on trial-1.2's at 0x11

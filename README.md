@@ -23,7 +23,16 @@ make applies to a copy, and the 1.2 layout has its own sign-off
 configuration, `signoff/fdbaq_chip_eco.toml`, with a `[frozen]` table
 against release 1.1's final database.
 
-**Release 1.2** is signed off on the build of run clean-1.2; its commit and runs are in `runs/release_1_2.rst`.
+**Release 1.2 is commit 64c0d5b.** `make signoff` (run clean-1.2, 8
+threads) rebuilt release 1.1's base, equal to it on all 62 GDS layers,
+made the 1.2 layout and passed all 27 steps, its recording sign-off at
+SIGNOFF PASS; the base took 1 h 08 min and the rest 1 h 18 min. The run
+began at 9d1c249, whose fill step stopped on a moved corner table, and
+was completed in the same clone at fe256e9 (`runs/release_1_2.rst`).
+`signoff run signoff/fdbaq_chip_eco.toml --release` in a clean checkout of
+64c0d5b on that build ended SIGNOFF PASS with 32 checks, the lock and the
+record included. `signoff/pending` is empty. To build a 1.2 die, check out
+64c0d5b and run `make signoff`.
 
 **Release 1.1 is commit 3af5484** (`runs/release_1_1.rst`). It added the
 die revision, 65 spare clusters of 16 cells within 150 um of every point
@@ -65,7 +74,7 @@ release 1.0's are in `runs/release_1_0.rst`.
 | LVS | clean | 24 of 24 items | clean-1.2 |
 | Memory BIST, final netlist | a fault in each SRAM found | 10 of 10 SRAMs; every full BIST 10,256 cycles (85.46 us) at gate level | clean-1.2 (sign-off gatesim) |
 | RTL coverage | 90% of lines and branches | 99.7% lines, 96.5% branches, the design's own bench | clean-1.2 (sign-off coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20), the design's own bench | clean-1.2 (sign-off mutants) |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20), the patched copy's bench | clean-1.2 (sign-off mutants) |
 | Spare cells and decap (release 1.1) | about 1.5% of the placed cells within about 150 um of every row point; decap from the free rows | 65 clusters, 1,040 cells (2.0%), every sampled row point within 138 um; 0.770 nF of LOCKED decap, alike in every database and the GDS | clean-1.2 (`make floorplan-check`, `make decap-check`) |
 | Die revision (release 1.2) | metal revision 1, status word 0 `[7:0]` 0x11, by metal alone | 0x11 in every status packet of the patched bench; cells added, removed, resized and moved 0, nets re-routed 3; six masks differ from release 1.1 (Metal1, Via1, Metal2, Metal3, Via3, Metal4), every other layer equal | clean-1.2 (ECO sign-off `frozen`, `make eco-masks`) |
 
