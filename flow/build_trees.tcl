@@ -1,7 +1,8 @@
 # Clock trees of clk and rx_clk, built here before the tree step, which then builds dl_clk alone
 # (-clk_nets in CTS_ARGS). The derivation of the levels, sizes and spacing is in the plan
 # (Clock trees). Every driver has at most eight loads, a clock gate takes the place of a driver
-# one level above the leaves, and the SRAM clock pins get a short tree of their own from the pad.
+# two levels above the leaves and drives one buffer, and the SRAM clock pins get a short tree of
+# their own from a buffer beside the pad.
 set ::tree_fanout 8
 set ::trunk_spacing 1300
 # input capacitance times this gain is the most that a driver of the tree is given
@@ -12,6 +13,9 @@ set ::tree_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 # clock wire estimate, the platform's clock wire capacitance per um with 20% for detours
 set ::wire_cap_per_um 0.000174
+# most estimated load, in pF, of a driver two or more levels above the leaves: a buf_16 there
+# took 0.19 to 0.30 ns for loads of 0.05 to 0.41 pF, which made most of clk's skew (run cts-2.0e)
+set ::upper_load 0.20
 set ::leaf_input_cap {}
 foreach name $::tree_masters {
   dict set ::leaf_input_cap $name [get_property [lindex [get_lib_pins */$name/A] 0] capacitance]
@@ -129,12 +133,43 @@ proc new_driver {master name location loads} {
   return [list {*}$location $input [dict get $::leaf_input_cap $master]]
 }
 
+# levels of at most tree_fanout nodes each until at most tree_fanout nodes are left
+proc levels_above {count} {
+  set levels 0
+  while {$count > $::tree_fanout} {
+    set count [expr {($count + $::tree_fanout - 1) / $::tree_fanout}]
+    incr levels
+  }
+  return $levels
+}
+
+# a group of an upper level is halved until its estimated load is at most upper_load, since a
+# driver's delay grows with its load and the upper groups differ most in wire; the level count
+# stays as it was
+proc split_by_load {group} {
+  if {[llength $group] <= 1 || [load_cap $group [centre $group]] <= $::upper_load} {
+    return [list $group]
+  }
+  return [concat {*}[lmap part [bisect $group 2] {split_by_load $part}]]
+}
+
 # a level of drivers above the nodes, named PREFIX_LEVEL_INDEX
 proc add_level {nodes prefix level} {
   set ::max_span [ord::microns_to_dbu [dict get $::level_span [expr {$level in {leaf l2 sram} ? $level : "upper"}]]]
   set drivers {}
   set index 0
-  foreach group [cluster $nodes] {
+  set groups [cluster $nodes]
+  if {[regexp {^l[0-9]+$} $level] && $level ne "l2"} {
+    set split {}
+    foreach group $groups {
+      lappend split {*}[split_by_load $group]
+    }
+    # as long as no level is added above
+    if {[levels_above [llength $split]] == [levels_above [llength $groups]]} {
+      set groups $split
+    }
+  }
+  foreach group $groups {
     set location [centre $group]
     set master [level_master $level [load_cap $group $location]]
     dict incr ::tree_counts $master
@@ -289,9 +324,12 @@ proc build_tree {port name} {
       set sram_nodes [add_level $sram_nodes clktree_$name sram_l$sram_level]
       incr sram_level
     }
-    set top [lindex $sram_nodes 0 2]
-    $top disconnect
-    $top connect [$block findNet clktree_${name}_trunk_0_net]
+    # from a buffer of their own beside the pad, so that the flops' trunk net carries only the
+    # trunk's length: hung on the trunk's first net, the SRAM branch made it long enough for the
+    # tree step's wire repair to add a buffer in every flop's path (0.16 ns, run trial-2.0c)
+    set sram_trunk [new_driver sg13g2_buf_16 clktree_${name}_sram_trunk $pad_location [list [lindex $sram_nodes 0]]]
+    dict incr ::tree_counts sg13g2_buf_16
+    [lindex $sram_trunk 2] connect $root
   }
 
   puts "clock tree $name: [llength $flops] flops on $flop_leaves leaves, $gated behind [llength $gates] gates,\

@@ -295,8 +295,10 @@ foreach net [$block getNets] {
 }
 
 # Rerouted long nets can break the antenna rules again. One round of diodes left 2 of 4 nets
-# (run seventh-pass), so up to three rounds, each with a further route
-for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_margin.log] > 0} {incr round} {
+# (run seventh-pass), and three rounds left 2 of 27 over the kit's ratio (27, 5, 2 and 2 nets
+# before each round and after the last, run trial-2.0d), so up to five rounds, each with a
+# further route; the loop ends at the first clean check
+for {set round 1} {$round <= 5 && [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_margin.log] > 0} {incr round} {
   if {![repair_antennas]} break
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
 }
