@@ -47,6 +47,10 @@ export PAD_PITCH = 80
 export SUPPLY_PAD_GAP = 10
 export CORE_RING_SPACE = 35
 export CORE_UTIL_TARGET = 53
+# Release 2.0 keeps release 1.1's outline and pad positions. Its clock gates and their enables
+# raised the cells' need at 53% from 2,468 to 2,472 um (runs trial-2.0c to clean-2.0a), so the
+# outline is fixed and the core starts slightly above 53% (flow/die_size.tcl)
+export FIXED_DIE_SIZE = 2468
 export CORE_UTIL_LIMITS = 48 60
 export KEEPOUT_FRACTION = 0.05
 export MACRO_HALO = 40

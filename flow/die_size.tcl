@@ -1,5 +1,5 @@
 # the die is the larger of what the pad map needs and what the cells need at the target
-# utilization; flops are counted at the size of their scan twins, which replace them before
+# utilization, or the fixed outline of FIXED_DIE_SIZE; flops are counted at the size of their scan twins, which replace them before
 # the grid is built, and synthesis buffers are left out, since they are removed next
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -68,6 +68,23 @@ set margin_y [expr {ceil($margin / 0.42) * 0.42}]
 # the 1 um filler breaks the latch-up tie rule and the 5 um one leaves odd remainders
 set core [expr {2 * int(ceil($core_for_cells / 2.0))}]
 set limit "cells"
+# a fixed outline (FIXED_DIE_SIZE, in um) is taken as it is, as long as the pads fit it and the
+# cells stay within CORE_UTIL_LIMITS; the loop below then runs once, to check the pads
+set fixed [expr {[info exists ::env(FIXED_DIE_SIZE)] && $::env(FIXED_DIE_SIZE) ne ""}]
+if {$fixed} {
+  set core [expr {$::env(FIXED_DIE_SIZE) - 2 * $margin}]
+  if {$core != int($core) || int($core) % 2 != 0} {
+    utl::error FLW 961 "die size: a $::env(FIXED_DIE_SIZE) um die leaves a core of $core um, not an even number of um"
+  }
+  set core [expr {int($core)}]
+  set limit "fixed outline"
+  set fixed_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core * $core)}]
+  lassign $::env(CORE_UTIL_LIMITS) low high
+  if {$fixed_utilization < $low || $fixed_utilization > $high} {
+    utl::error FLW 962 [format "die size: the cells fill %.1f%% of a %d um core, outside %s%% to %s%%" \
+      $fixed_utilization $core $low $high]
+  }
+}
 while 1 {
   set die [expr {$core + 2 * $margin}]
   set width [expr {floor(($die - 2 * $margin_x) / 0.48) * 0.48}]
@@ -81,12 +98,18 @@ while 1 {
   if {$fits} {
     break
   }
+  if {$fixed} {
+    utl::error FLW 963 "die size: the pads do not fit a $die um die"
+  }
   set limit "pads"
   incr core 2
 }
 puts [format "die size: cells %.0f um2, macros %.0f um2, core at least %.1f um at %s%%" \
   $cell_area $macro_area $core_for_cells $::env(CORE_UTIL_TARGET)]
 puts [format "die size: core %d um, die %d um, limited by the %s" $core $die $limit]
+if {$fixed} {
+  puts [format "die size: the cells fill %.2f%% of the core" $fixed_utilization]
+}
 
 set ::env(DIE_AREA) "0 0 $die $die"
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$die - $margin_x}] [expr {$die - $margin_y}]]
