@@ -167,6 +167,9 @@ proc size_up_drivers {} {
 # The flops are listed before any is buffered, since each buffer lightens its trunk net in the
 # estimate: taken one at a time, three of six flops on one dl_clk trunk were passed over and
 # ended at 157 ps (run trial-1.1c)
+# The stage sees the slow corner only, and a clock pin's slew at typical is 0.70 to 0.77 of its
+# slew at slow on sign-off's extraction: a dl_clk flop at 0.2105 ns at slow, under the old bound
+# of 0.21, read 160.7 ps at typical (run clean-2.0a). The bound is 0.19 ns, 150 ps over 0.77
 proc leaf_buffers {} {
   set block [ord::get_db_block]
   set count 0
@@ -175,7 +178,7 @@ proc leaf_buffers {} {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$master findMTerm SCD] eq "NULL"} continue
     set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [get_property [get_pins "[$inst getName]/CLK"] slew_max] > 0.21} {
+    if {$net ne "NULL" && [get_property [get_pins "[$inst getName]/CLK"] slew_max] > 0.19} {
       lappend slow $inst
     }
   }
