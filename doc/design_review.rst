@@ -448,12 +448,16 @@ clock gates, clock tree and locked testbench.
        about 0.32 ns of slew at typical against 150 ps, since
        ``sg13g2_slgcp_1`` reaches 150 ps at about 35 fF.
      - high
-     - At most eight sinks on a leaf driver; a gate drives at most
-       eight leaf drivers and never flip-flops, and stands one level
-       above the leaves (``flow/build_trees.tcl``, which stops on a gate
-       with more than 64 flip-flops).
+     - At most eight sinks on a leaf driver; a gate never drives
+       flip-flops (``flow/build_trees.tcl``, which stops on a gate with
+       more than 64 flip-flops). As built, each gate drives one buffer
+       beside it, which drives at most eight leaf drivers, and the gate
+       stands two levels above the leaves: a gate's flip-flops lie a
+       median of 490 um apart, more wire than ``sg13g2_slgcp_1`` drives
+       (run trial-2.0a).
      - sign-off's electrical and clocks checks on the 2.0 layout; the
-       clock tree record's leaf counts (``make clock-report``)
+       clock tree record's leaf counts (``make clock-report``). Run
+       clean-2.0a: electrical 28 of 28, no tree net over eight sinks.
    * - RD-2
      - With eight sinks a leaf, ``clk`` needs at least 896 leaf
        drivers. A ``buf_8`` leaf level at about 39 fJ an edge takes
@@ -465,7 +469,8 @@ clock gates, clock tree and locked testbench.
        18 mW, and the core's 57 mW rests on the clock gates for the rest.
      - the clock tree record's power by clock and cell type, and the
        power breakdown of each run (``make power-breakdown``); the goals
-       in ``signoff/fdbaq_chip.toml``
+       in ``signoff/fdbaq_chip.toml``. Run clean-2.0a: trees and gates
+       11.55 mW, core 43.43 mW.
    * - RD-3
      - After a BIST run the sequencer waits in its done state with the
        core in reset. A gate enabled by the synchronized ``bist_en``
@@ -479,7 +484,7 @@ clock gates, clock tree and locked testbench.
      - the locked bench's ``bist`` run, which enters BIST six times in a
        row and waits after each exit for a status packet from a core out
        of reset, on the RTL (``make bench``) and at gate level (sign-off
-       gatesim)
+       gatesim). Run clean-2.0a: bench 17 of 17, gatesim 24 of 24.
    * - RD-4
      - With the gates on the SRAM clock tree, as in release 1.1, gated
        flip-flops are clocked about 1.1 ns before the rest at slow and
@@ -487,12 +492,15 @@ clock gates, clock tree and locked testbench.
        Short paths from gated groups fail hold, and the port window of
        ``bist_done`` and ``bist_fail`` is exceeded.
      - medium
-     - Each gate is fed from the flip-flop tree one level above the
-       leaves, so gate and leaf driver match the ungated levels. The
+     - Each gate is fed from the flip-flop tree, so that gate, its
+       buffer and leaf driver match the ungated levels. The
        SRAM tree serves the SRAM clock pins alone, and the 0.5 ns skew
        target covers the gated flip-flops.
      - the clock tree record's insertion delay by group at three corners
-       and ``make clock-targets``; sign-off's slack and clocks checks
+       and ``make clock-targets``; sign-off's slack and clocks checks.
+       Run clean-2.0a: slack 60 of 60 (hold +0.051 ns); gated
+       flip-flops 2.089 to 2.575 ns against ungated 2.041 to 2.481 ns;
+       the skew target is missed (0.534 ns, ``signoff/pending``).
    * - RD-5
      - With the bench and the cases both locked before the revision
        moved, every status packet would mismatch at 0x20.

@@ -893,8 +893,13 @@ instead:
   ``buf_8`` at most.
 - The upper levels group the drivers and gates below them by eight
   again, until eight or fewer are left, which the root at their centre
-  drives. No dummy load is added, and branches are balanced by the equal
-  levels alone.
+  drives. A group of these levels whose estimated load is over 0.20 pF is
+  halved, and halved again, as long as the number of levels stays the
+  same. Their loads are mostly wire, and grouped by count alone they
+  ranged from 0.05 to 0.41 pF, with ``buf_16`` delays of 0.19 to 0.30 ns
+  at slow, which made most of the skew (run cts-2.0e). No dummy load is
+  added, and branches are balanced by the equal levels and the bounded
+  loads.
 - A ``buf_16`` beside the pad takes the pad's output, since the pad
   drives a long wire slowly (0.59 ns of slew on a 210 fF trunk in a first
   trial). Repeaters follow at most 1,300 um apart on an L from there to
@@ -908,21 +913,26 @@ instead:
   non-default rule and the global router's clock layer range), and the
   estimates before routing take Metal4's resistance and capacitance for
   clock wires (``flow/corner_rc.tcl``).
-- The SRAM clock pins have a tree of their own from the buffer beside the
-  pad: one driver for each SRAM or pair of neighbouring SRAMs and one
-  level above them. They are thereby clocked about 0.9 ns before the
-  flip-flops at the slow corner (release 1.1: 1.38 ns). The offset adds
-  to the setup margin of the SRAM read paths, which bind the core clock
-  (Timing budget), and to the hold margin of the SRAM inputs, and takes as
-  much from the SRAM input setup and the hold of the read paths, which
-  have nanoseconds to spare.
+- The SRAM clock pins have a tree of their own from a second buffer
+  beside the pad. Hung on the first trunk net, its branch made that net
+  long enough for the tree step's wire repair to add a buffer there, in
+  the path of every flip-flop (0.16 ns at slow, run trial-2.0d). The SRAM
+  tree has one driver for each SRAM or pair of neighbouring SRAMs and
+  levels of up to eight above them. They are thereby clocked about
+  0.73 ns before the flip-flops' mean at the slow corner (run clean-2.0a;
+  0.90 ns in trial-2.0c, 1.38 ns in release 1.1). The offset adds to the
+  setup margin of the SRAM read paths, which bind the core clock (Timing
+  budget), and to the hold margin of the SRAM inputs, and takes as much
+  from the SRAM input setup and the hold of the read paths, which have
+  nanoseconds to spare.
 
 With 3,970 of ``clk``'s and ``rx_clk``'s flip-flops behind gates, ``clk``
-has 3,739 ungated flip-flops on 605 leaves, 3,442 gated ones behind 82
-gates, and three levels above the gates and the ungated drivers that
-stand beside them, up to the root. ``rx_clk`` has 75 ungated flip-flops
-and its 528 FIFO entry flip-flops behind 16 gates (run trial-2.0b's
-clock tree step).
+has 3,739 ungated flip-flops on 604 leaves, 3,442 gated ones behind 82
+gates, 22 drivers beside the gates two levels above the leaves, and
+above them levels of 22 and 3 drivers under the root, once the load
+bound has split the heaviest groups (run clean-2.0a's clock tree step;
+11, 12 and 2 by count alone). ``rx_clk`` has 75 ungated flip-flops and its 528
+FIFO entry flip-flops behind 16 gates.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1008,10 +1018,10 @@ is always clocked.
 Release 2.0's layout
 ~~~~~~~~~~~~~~~~~~~~
 
-On run trial-2.0c's final database, before its ECO stage, the clock tree
-record gives, at the slow corner in func mode:
+On run clean-2.0a's final database the clock tree record gives, at the
+slow corner in func mode (trial-2.0c's figures in ``runs/release_2_0.rst``):
 
-.. list-table:: Insertion delay and skew, trial-2.0c, slow corner (ns)
+.. list-table:: Insertion delay and skew, clean-2.0a, slow corner (ns)
    :header-rows: 1
    :widths: 34 10 10 12 12 12 10
 
@@ -1024,54 +1034,56 @@ record gives, at the slow corner in func mode:
      - Skew
    * - ``clk``, all flip-flops
      - 7,181
-     - 9
-     - 2.157
-     - 2.371
-     - 2.666
-     - 0.509
+     - 8 to 9
+     - 2.041
+     - 2.225
+     - 2.575
+     - 0.534
    * - ``clk``, ungated flip-flops
      - 3,739
-     - 9
-     - 2.218
-     - 2.415
-     - 2.666
-     - 0.448
+     - 8
+     - 2.041
+     - 2.236
+     - 2.481
+     - 0.440
    * - ``clk``, gated flip-flops
      - 3,442
-     - 9
-     - 2.157
-     - 2.323
-     - 2.519
-     - 0.363
+     - 8 to 9
+     - 2.089
+     - 2.213
+     - 2.575
+     - 0.486
    * - ``clk``, SRAM clock pins
      - 20
      - 5
-     - 1.431
-     - 1.475
-     - 1.501
-     - 0.071
+     - 1.462
+     - 1.496
+     - 1.542
+     - 0.080
    * - ``clk``, clock gates
      - 82
-     - 6
-     - 1.679
-     - 1.737
-     - 1.855
-     - 0.175
+     - 5
+     - 1.607
+     - 1.642
+     - 1.829
+     - 0.222
    * - ``rx_clk``, all flip-flops
      - 603
      - 6
-     - 1.305
-     - 1.451
-     - 1.508
-     - 0.203
+     - 1.241
+     - 1.453
+     - 1.558
+     - 0.317
 
-The trees and gates take 10.92 mW at the workload (``clk`` 9.90 mW,
-``rx_clk`` 0.50 mW, ``dl_clk`` 0.53 mW), against 31.85 mW in release
-1.2. The ``clk`` target of 2.5 ns insertion and 0.5 ns skew is missed by
-0.17 ns and 9 ps on the ungated branch that reaches the farthest leaves.
-The tree's branches are balanced by their equal levels alone, and the
-next step is to size the drivers of the late branches up from the
-extracted arrivals.
+The trees and gates take 11.55 mW at the workload, against 31.85 mW in
+release 1.2. The ``clk`` targets of 2.5 ns insertion and 0.5 ns skew are
+missed: six downlink FIFO flip-flops behind the ECO stage's clock leaf
+buffers reach 2.575 ns, the rest 2.481 ns at most, and the light upper
+groups that the load bound splits off arrive first. After three attempts
+both are open (``signoff/pending``). The next step is the FIFO entries'
+gates: their 32 or 33 flip-flops lie up to 1,090 um apart, so their
+leaves need the ECO's buffers for slew, and a gate cannot drive more
+than one buffer beside it (run cts-2.0g).
 
 Levels count the cells between the input pad and the sink pin. Buffers,
 inverters, delay cells, clock gates and logic that the func mode holds

@@ -435,3 +435,39 @@ standard-cell utilization of the core, macros included.
      - clean; 2 antenna nets
      -
      - Release 2.0
+   * - cts-2.0e
+     - the tree step alone, rerun on trial-2.0c's placed database with variants of ``flow/build_trees.tcl``, clock arrivals from placement estimates at slow (scripts not in the repository)
+     - 2.172 to 2.624 ns, skew 0.452 (SRAM tree on its own buffer)
+     -
+     -
+     -
+     - not run
+     -
+     - Release 2.0
+   * - cts-2.0f
+     - as cts-2.0e, with upper groups halved to at most 0.20 pF
+     - 2.208 to 2.558 ns, skew 0.350
+     -
+     -
+     -
+     - not run
+     -
+     - Release 2.0
+   * - clean-2.0a
+     - ``make signoff NUM_CORES=6`` from a clean clone of c722659 (load-bounded upper tree levels, SRAM tree on its own buffer, five antenna rounds)
+     - +0.600 (slow)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - clean; 0 antenna nets
+     - die 2,472 um
+     - Release 2.0
+   * - cts-2.0g
+     - as cts-2.0e on clean-2.0a's placement, with a gate driving one buffer for each eight span-bounded leaves; not taken
+     - latest 2.928 ns, gate output slew 0.59 ns
+     -
+     -
+     -
+     - not run
+     -
+     - Release 2.0

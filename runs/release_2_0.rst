@@ -194,5 +194,213 @@ ECO stage's leaf buffers cleared the ``dl_clk`` slews of trial-2.0c.
 the 2.0 views come from the clean build of the release commit. The two
 antenna nets are the ones the ECO stage's third round left; the next run
 needs a fourth round or a diode placed by the tree script on long upper
-tree nets. The project's checks were still running when this record was
-written, and their results are not recorded here.
+tree nets. Of the project's checks, those up to ``fill-timing`` ran to
+their end: ``clock-targets`` failed on insertion (2.154 to 2.663 ns at
+slow, at most 2.5) and skew (0.509 ns, at most 0.5) and passed slew
+(132.7 ps) and tree power (10.962 mW), and the others passed
+(``fill-timing`` +0.968 ns setup and +0.045 ns hold with the fill). The
+run ended with the session during ``antenna-layers``, whose result and
+those of the checks after it are not recorded.
+
+Third attempt on the clock targets
+----------------------------------
+
+Arrivals of trial-2.0d's final database at slow on sign-off's extraction,
+traced from each flip-flop back to the pad, put 9 cells between the pad
+and every flip-flop: two trunk buffers, a buffer that the tree step's
+wire repair had added to the first trunk net (0.16 ns), the root and five
+levels below it. The cells took 0.12 to 0.26 ns each and the wires 0.00
+to 0.14 ns, so the delay is in the cells and grows with their load. The
+latest flip-flops (the crossbar's bank 2 collar, 2.663 ns) sit behind the
+upper drivers with the most wire: in run cts-2.0e's estimate the twelve
+drivers of that level had loads of 0.049 to 0.413 pF, and their
+``buf_16`` took 0.188 to 0.295 ns.
+
+Run cts-2.0e reran the tree step alone on trial-2.0c's placed database
+with variants of ``flow/build_trees.tcl`` and read the arrivals from the
+placement estimates at slow (the scripts of this run are not in the
+repository). On trial-2.0c's own tree step the same estimate gives 2.332
+to 2.784 ns with 0.452 ns of skew over the flip-flops; its sign-off
+figures were 0.12 ns lower at the top and 0.18 ns lower at the bottom.
+
+.. list-table:: Tree step variants, clk flip-flops, placement estimates at slow
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Variant
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - trial-2.0c's tree
+     - 2.332
+     - 2.784
+     - 0.452
+   * - SRAM tree from a buffer of its own beside the pad, so that no
+       repair buffer lands on the flops' trunk
+     - 2.172
+     - 2.624
+     - 0.452
+   * - and trunk repeaters 2,500 um apart (none): the repair put a buffer
+       back
+     - 2.174
+     - 2.626
+     - 0.452
+   * - and gated leaves sized like the others (``buf_2``, ``buf_4``)
+     - 2.199
+     - 2.665
+     - 0.465
+   * - and upper groups halved until at most 0.20 pF (cts-2.0f)
+     - 2.208
+     - 2.558
+     - 0.350
+   * - and upper groups halved until at most 0.16 pF
+     - 2.251
+     - 2.600
+     - 0.349
+
+The first and fifth rows went into c722659, with the ECO stage's antenna
+rounds raised from three to five.
+
+Run clean-2.0a
+--------------
+
+``make signoff NUM_CORES=6`` (the layout at 8 threads, as the script
+pins it) from a clean clone of c722659 with the lock beside it, started
+at 03:22 UTC on 2026-12-24; the GDS was written at about 05:17 and the
+sign-off step started at 05:24. Its logs are not in the repository.
+
+- Tree step: ``clk`` has 604 leaves over its 3,739 ungated flip-flops,
+  82 gates over 3,442, and eight cells from the pad to every ungated
+  flip-flop (nine in trial-2.0d): the wire repair added no buffer to the
+  flops' trunk. The load bound split the upper levels into 22, 22 and 3
+  drivers, and the tree has 114 ``buf_16`` against 91.
+- Global route: no overflow (Metal2 28.7%, Metal3 29.2%, Metal4 10.8%,
+  Metal5 5.7%).
+- ECO stage: setup +0.719 ns and hold +0.029 ns before, +0.723 ns and
+  +0.118 ns after, on its extraction; antenna rounds on 38 nets, then 2,
+  then none, and 0 nets at the kit's ratios. Seven flip-flops got a
+  clock leaf buffer for their slew: six in the downlink FIFO, behind
+  gates whose 32 or 33 flip-flops are spread widely, and one of
+  ``dl_clk``.
+- ``write-digest`` and ``eco-dry-run`` passed (``digest: PASS 62
+  layers, none changed``), then the views.
+
+Sign-off, as printed::
+
+  FAIL  rebuilt      3 of 8 items passed
+  FAIL  clocks       24 of 27 items passed
+        fail slew/func/typ_1p20V_25C: 160.69 ps (at most 150), u_core.u_dl_tx.hold[42]$_DFFE_PN0P_/CLK; 1 of 7888 pins over
+  PASS  antenna      1 of 1 items passed
+  PASS  electrical   28 of 28 items passed
+  PASS  slack        60 of 60 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        5 of 5 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          24 of 24 items passed
+  PASS  goals        4 of 4 items passed
+  figures: ... die_area_um2=6.1108e+06 ... power_mw=110.19 ... setup_slack_ns=0.60003 hold_slack_ns=0.050814 ... core_power_mw=43.427
+  SIGNOFF FAIL fdbaq_chip (not signed off): 28 passed; failed: clocks, rebuilt; not applicable: frozen, levels, faults, record
+
+``rebuilt`` fails because the committed views are release 1.2's, and
+they differ in more than the timing: the LEF is 2,472 um square and
+every pad of the pad map sits 4 um further out. The floorplan step had
+sized the die from the cells at 53%, and the clock gates and their
+enables took the cells from 739,633 to 748,099 um2, so the core grew from
+1,758 to 1,762 um. Every 2.0 run since trial-2.0a had that die; the
+requirement to keep release 1.1's outline and pads had not been checked
+by any step. The outline is now fixed at 2,468 um (913b9b7, flow/config.mk
+``FIXED_DIE_SIZE``), which puts the cells at 53.24% of the core. The
+floorplan step stops when a fixed outline leaves an odd core (seen with
+2,469 um, FLW-0961), when the cells fall outside ``CORE_UTIL_LIMITS``
+(2,300 um, 65.1%, FLW-0962) or when the pads do not fit (2,300 um with
+the limits widened, FLW-0963).
+
+The clock slew miss is a ``dl_clk`` flip-flop at 0.2105 ns at slow, just
+under the ECO stage's bound of 0.21 ns for a leaf buffer; clock pins read
+0.70 to 0.77 of their slow slew at typical on sign-off's extraction, so
+the bound is now 0.19 ns (b431020).
+
+Project checks: every step up to ``fill-timing`` passed except
+``signoff`` (above) and ``clock-targets``:
+
+.. code-block:: text
+
+   FAIL insertion: clk reaches its 7181 flops in 2.041 to 2.575 ns at slow_1p08V_125C (at most 2.5)
+   FAIL skew: clk skew 0.534 ns over its 7181 flops, gated ones included, at slow_1p08V_125C (at most 0.5)
+   FAIL slew: worst clock pin slew 160.7 ps (dl_clk, flops) at typ_1p20V_25C (at most 150)
+   PASS tree_power: the clock trees take 11.522 mW at typ_1p20V_25C on the workload activity (at most 18)
+
+.. list-table:: Clock tree record, clean-2.0a, slow corner (ns)
+   :header-rows: 1
+   :widths: 34 10 10 12 12 12 10
+
+   * - Clock and sinks
+     - Sinks
+     - Levels
+     - Minimum
+     - Mean
+     - Maximum
+     - Skew
+   * - ``clk``, all flip-flops
+     - 7,181
+     - 8 to 9
+     - 2.041
+     - 2.225
+     - 2.575
+     - 0.534
+   * - ``clk``, ungated flip-flops
+     - 3,739
+     - 8
+     - 2.041
+     - 2.236
+     - 2.481
+     - 0.440
+   * - ``clk``, gated flip-flops
+     - 3,442
+     - 8 to 9
+     - 2.089
+     - 2.213
+     - 2.575
+     - 0.486
+   * - ``clk``, SRAM clock pins
+     - 20
+     - 5
+     - 1.462
+     - 1.496
+     - 1.542
+     - 0.080
+   * - ``clk``, clock gates
+     - 82
+     - 5
+     - 1.607
+     - 1.642
+     - 1.829
+     - 0.222
+
+The insertion delay fell by 0.09 ns and all flip-flops but the six behind
+the ECO's leaf buffers arrive by 2.481 ns; those six set the maximum. The
+skew rose by 25 ps, since the upper groups that the load bound split off
+are light and fast: the earliest flip-flops (2.041 ns) hang on drivers
+with one to four loads. This was the third attempt on the two targets
+(the first tree in trial-2.0a, the gate's own buffer in trial-2.0c and
+trial-2.0d, and this one), and both stay open in ``signoff/pending`` with
+their best figures: insertion 2.575 ns (this run) and skew 0.509 ns
+(trial-2.0d). What limits them: the flip-flops of a downlink FIFO entry
+lie up to 1,090 um apart behind one gate, whose leaves then need a leaf
+buffer for slew; and each level's delay is set by its load, so balancing
+by equal levels leaves the spread of loads in the skew. A fourth variant
+was tried at the tree step only (run cts-2.0g: leaves of gated flip-flops
+within the leaf span, and a gate driving one buffer for each eight of
+them): three ``buf_16`` inputs beside a ``sg13g2_slgcp_1`` gave 0.59 ns
+of slew at its output in the estimate and a latest flip-flop at 2.93 ns,
+and it was not taken.
+
+Power at the workload (``make power-breakdown``, reconciled with
+sign-off's figures to 0.000 mW): core 43.43 mW, of it clock trees
+11.34 mW, gates 0.21 mW, flip-flops 21.33 mW, logic 2.55 mW, hold
+buffers 0.39 mW, repair buffers 3.62 mW and SRAMs 3.98 mW; ``clk``'s
+flip-flop branch 9.43 mW. The trees and gates take 0.56 mW more than in
+trial-2.0d, for the 23 further ``buf_16``.
+
+The run ended during ``antenna-layers`` and the steps after it when the
+records above were written; their results are not recorded here.

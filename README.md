@@ -17,25 +17,30 @@ in the clock trees and 34.56 mW in flip-flops clocked every cycle (run
 clean-1.2c, `runs/power_breakdown_1_2.txt`). Release 2.0 adds 98 clock
 gates in front of 3,970 of the 7,758 flip-flops, trees of the project's
 own for `clk` and `rx_clk` (leaves of at most eight sinks, `buf_2` and
-`buf_4` leaves, equal levels, no dummy load, `flow/build_trees.tcl`),
-drive-1 flip-flops where release 1.2 had 5,527 at drive 2, and the ECO
-stage's antenna rounds in the base. On run trial-2.0c's layout, before
-its ECO stage, sign-off's power check gave a core power of 42.68 mW
-(goal at most 57.0) with the trees and gates at 10.92 mW (goal at most
-18.0): flip-flops 21.37 mW, SRAMs 3.98 mW, logic and buffers 6.41 mW. Its
-clock tree record gave `clk` 2.157 to 2.666 ns at slow with 0.509 ns of
-skew, against targets of 2.5 ns and 0.5 ns, and 13 `dl_clk` flip-flops
-at 261.9 ps of clock slew at typical, against 150 ps, which the ECO
-stage's leaf buffers are there to repair. Run trial-2.0d took that routed
-database through the repaired ECO stage and the recording sign-off: 28
-checks passed, clocks 27 of 27 (slew 126.7 ps), slack 60 of 60 (setup
-+0.707 ns, hold +0.045 ns), goals 4 of 4 with core power 42.76 mW and
-clock power 10.99 mW; antenna failed on two nets (212.5 and 224.7 against
-200) and `rebuilt` on the views, which are still release 1.2's. The
-remaining steps, the antenna fix, a clean `make signoff` of the release
-commit and `signoff run --release`, are open; HEAD's `make signoff` and CI build and check release 2.0. Release
-1.2's patch and ECO configuration no longer build at HEAD: they are at
-64c0d5b.
+`buf_4` leaves, equal levels with their loads bounded, no dummy load,
+`flow/build_trees.tcl`), drive-1 flip-flops where release 1.2 had 5,527
+at drive 2, and the ECO stage's antenna rounds in the base.
+
+Run clean-2.0a, `make signoff` from a clean clone of c722659, gave a core
+power of 43.43 mW at the workload (goal at most 57.0) with the trees and
+gates at 11.55 mW (goal at most 18.0) and flip-flops at 21.33 mW;
+sign-off passed 28 checks, among them antenna (0 nets), slack (setup
++0.600 ns, hold +0.051 ns), electrical, DRC, LVS, gatesim and the goals,
+and failed `clocks` on one `dl_clk` flip-flop at 160.7 ps of clock slew
+against 150, and `rebuilt`. The rebuilt views showed that the die had
+grown to 2,472 um with the gates' cells, moving every pad by 4 um; the
+outline is now fixed at release 1.1's 2,468 um (913b9b7), and the ECO
+stage's leaf-buffer bound is tighter for the slew (b431020). Run
+clean-2.0b builds 913b9b7, its checkout moved to b431020 before its ECO
+stage, and was not finished when this was
+written. Open: a clean `make signoff` of the release commit with the 2.0
+views, digest and record committed, and `signoff run --release`. The
+clock tree record's `clk` targets are missed after three attempts and
+listed in `signoff/pending`: insertion 2.575 ns at slow against 2.5
+(clean-2.0a) and skew 0.509 ns at best (trial-2.0d, 0.534 in clean-2.0a)
+against 0.5, so `make clock-targets` fails. HEAD's `make signoff` and CI
+build and check release 2.0. Release 1.2's patch and ECO configuration
+no longer build at HEAD: they are at 64c0d5b.
 
 **Release 1.2** (`runs/release_1_2.rst`) is a metal-only revision of
 release 1.1. Read per layer, with a diode counted only from the metal that
