@@ -57,6 +57,63 @@ if {[info commands ::flow_repair_antennas] eq ""} {
   }
 }
 
+# Repair after the first global route places its buffers on the nets' Steiner trees, which may
+# cross the keep-out's corner of the core. A buffer deep in it lies beyond the legalizer's reach
+# of 500 sites and 100 rows from any row, and the step stopped (DPL-0036, a scan link's buffer on
+# the core's north edge above the keep-out, 389 um from the nearest row below, run clean-2.0b).
+# Before each legalization here, an instance over a hard placement blockage goes to the nearest
+# edge of the blockage that leaves it in the core
+if {[info commands ::flow_detailed_placement] eq ""} {
+  rename ::detailed_placement ::flow_detailed_placement
+  proc ::detailed_placement {args} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        lappend boxes [$blockage getBBox]
+      }
+    }
+    set core [$block getCoreArea]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      # repair may also place a buffer on the core's edge, outside the rows
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+      foreach box $boxes {
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} continue
+        # the nearest edge, left, right, below or above, that leaves the instance in the core
+        set moves {}
+        foreach move [list [list [expr {$x - ($x0 - $width)}] [expr {$x0 - $width}] $y] \
+          [list [expr {$x1 - $x}] $x1 $y] \
+          [list [expr {$y - ($y0 - $height)}] $x [expr {$y0 - $height}]] \
+          [list [expr {$y1 - $y}] $x $y1]] {
+          lassign $move distance to_x to_y
+          if {$to_x >= [$core xMin] && $to_x + $width <= [$core xMax] && $to_y >= [$core yMin] && $to_y + $height <= [$core yMax]} {
+            lappend moves $move
+          }
+        }
+        if {[llength $moves] == 0} continue
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        $inst setLocation $x $y
+        incr moved
+        break
+      }
+    }
+    if {$moved > 0} {
+      puts "pre_route: $moved instances moved out of hard placement blockages before legalization"
+    }
+    uplevel 1 [list ::flow_detailed_placement {*}$args]
+  }
+}
+
 # the SRAM abstracts carry no antenna areas, so the router cannot see the gates behind their inputs
 # nor the gates that their outputs drive through long wires: each such net gets a diode beside the
 # macro pin or beside the driven gate, placed legally before the first route
