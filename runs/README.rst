@@ -462,6 +462,15 @@ standard-cell utilization of the core, macros included.
      - clean; 0 antenna nets
      - die 2,472 um
      - Release 2.0
+   * - clean-2.0b
+     - ``make signoff NUM_CORES=6`` from a clean clone of 913b9b7 (outline fixed at 2,468 um), stopped in its global route step: a repair buffer beyond the legalizer's reach above the keep-out (DPL-0036)
+     -
+     -
+     -
+     -
+     - not run
+     - 57.7% placed
+     - Release 2.0
    * - cts-2.0g
      - as cts-2.0e on clean-2.0a's placement, with a gate driving one buffer for each eight span-bounded leaves; not taken
      - latest 2.928 ns, gate output slew 0.59 ns

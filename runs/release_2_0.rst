@@ -404,3 +404,24 @@ trial-2.0d, for the 23 further ``buf_16``.
 
 The run ended during ``antenna-layers`` and the steps after it when the
 records above were written; their results are not recorded here.
+
+Runs clean-2.0b and clean-2.0c
+------------------------------
+
+Run clean-2.0b, ``make signoff NUM_CORES=6`` from a clean clone of
+913b9b7 (the fixed outline), started at 05:30 UTC. Its floorplan step
+made the 2,468 um die with the cells at 53.24%, and ``check_floorplan.py``
+on its placed database passed every item (utilization 57.7%, the bank
+channels at 45.3% and 48.1% against 48.6%, spare reach 137 um, the
+revision ties for 0x20). Its checkout was moved to b431020 (the ECO
+stage's slew bound) before any later step read that file. The global
+route step then stopped at 05:45: repair had put a long-wire buffer of a
+scan link between two downlink hold flip-flops on the core's north edge
+above the keep-out, 389 um from the nearest row below it, beyond the
+legalizer's reach of 100 rows (DPL-0036). The same step, rerun on
+clean-2.0b's tree-step database with a8d6602's legalization guard, moved
+that one instance to the keep-out's west edge and went on.
+
+Run clean-2.0c, ``make signoff NUM_CORES=6`` from a clean clone of
+a8d6602, started at 06:35 UTC. It had not reached its GDS when this
+record was written.

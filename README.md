@@ -31,9 +31,11 @@ against 150, and `rebuilt`. The rebuilt views showed that the die had
 grown to 2,472 um with the gates' cells, moving every pad by 4 um; the
 outline is now fixed at release 1.1's 2,468 um (913b9b7), and the ECO
 stage's leaf-buffer bound is tighter for the slew (b431020). Run
-clean-2.0b builds 913b9b7, its checkout moved to b431020 before its ECO
-stage, and was not finished when this was
-written. Open: a clean `make signoff` of the release commit with the 2.0
+clean-2.0b of 913b9b7 placed the 2,468 um die and passed the floorplan
+check, then stopped in its global route step on a repair buffer out of
+the legalizer's reach above the keep-out, which a8d6602 moves before
+legalizing. Run clean-2.0c builds a8d6602 and was not finished when this
+was written. Open: a clean `make signoff` of the release commit with the 2.0
 views, digest and record committed, and `signoff run --release`. The
 clock tree record's `clk` targets are missed after three attempts and
 listed in `signoff/pending`: insertion 2.575 ns at slow against 2.5
