@@ -159,7 +159,8 @@ proc add_level {nodes prefix level} {
   set drivers {}
   set index 0
   set groups [cluster $nodes]
-  if {[regexp {^l[0-9]+$} $level] && $level ne "l2"} {
+  # not at the top level, whose drivers the root takes, since its load is bounded by the fanout alone
+  if {[regexp {^l[0-9]+$} $level] && $level ne "l2" && [levels_above [llength $groups]] > 0} {
     set split {}
     foreach group $groups {
       lappend split {*}[split_by_load $group]

@@ -35,6 +35,31 @@ foreach flop [lmap inst [$block getInsts] {expr {[string match u_core.u_dl_tx.ri
 
 estimate_parasitics -placement
 
+# A gate and the buffer beside it stand at the middle of the gate's flops, which may fall on a
+# macro or its halo, and the tree step's legalization moved them apart: a dl FIFO gate drove
+# 220 um of wire to its buffer, 0.37 ns of slew at slow in the estimate, and eight buffers stood
+# more than 20 um from their gates (run clean-2.0c). The buffers go back beside their gate before
+# the legalization below
+set rejoined 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  lassign [$inst getLocation] gate_x gate_y
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal]} continue
+    set buffer [$load getInst]
+    if {![string match clktree_*_gated_* [$buffer getName]]} continue
+    lassign [$buffer getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > [ord::microns_to_dbu 20]} {
+      $buffer setLocation $gate_x $gate_y
+      incr rejoined
+    }
+  }
+}
+puts "post_cts: $rejoined gate buffers moved back beside their gates"
+estimate_parasitics -placement
+
 repair_design_helper
 repair_timing_helper
 detailed_placement

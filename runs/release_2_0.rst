@@ -320,8 +320,8 @@ under the ECO stage's bound of 0.21 ns for a leaf buffer; clock pins read
 0.70 to 0.77 of their slow slew at typical on sign-off's extraction, so
 the bound is now 0.19 ns (b431020).
 
-Project checks: every step up to ``fill-timing`` passed except
-``signoff`` (above) and ``clock-targets``:
+Project checks: every step passed except ``signoff`` (above) and
+``clock-targets``:
 
 .. code-block:: text
 
@@ -402,8 +402,9 @@ buffers 0.39 mW, repair buffers 3.62 mW and SRAMs 3.98 mW; ``clk``'s
 flip-flop branch 9.43 mW. The trees and gates take 0.56 mW more than in
 trial-2.0d, for the 23 further ``buf_16``.
 
-The run ended during ``antenna-layers`` and the steps after it when the
-records above were written; their results are not recorded here.
+``antenna-layers`` found ``0 markers on 0 gate shapes`` and the timing
+reports passed. The run ended at 06:47 UTC (3 h 25 min) with ``22
+passed, 2 failed`` (``signoff`` and ``clock-targets``).
 
 Runs clean-2.0b and clean-2.0c
 ------------------------------
