@@ -890,12 +890,17 @@ instead:
   above the leaves, so that gate, buffer and leaf match the depth of the
   ungated flip-flops, and no gate drives a flip-flop. The gated leaves
   switch only while their gate is open and are sized to their load,
-  ``buf_8`` at most.
+  ``buf_8`` at most. Where a gate's centre falls on a macro or its halo,
+  the tree step's legalization can set gate and buffer apart, so
+  ``flow/post_cts.tcl`` puts each buffer back beside its gate before the
+  next legalization (eight buffers 20 um or more away in run
+  clean-2.0c).
 - The upper levels group the drivers and gates below them by eight
   again, until eight or fewer are left, which the root at their centre
   drives. A group of these levels whose estimated load is over 0.20 pF is
   halved, and halved again, as long as the number of levels stays the
-  same. Their loads are mostly wire, and grouped by count alone they
+  same; the top level is not split, since up to eight drivers there
+  overloaded the root (0.31 ns of slew in run clean-2.0c's estimate). Their loads are mostly wire, and grouped by count alone they
   ranged from 0.05 to 0.41 pF, with ``buf_16`` delays of 0.19 to 0.30 ns
   at slow, which made most of the skew (run cts-2.0e). No dummy load is
   added, and branches are balanced by the equal levels and the bounded

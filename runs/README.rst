@@ -471,9 +471,36 @@ standard-cell utilization of the core, macros included.
      - not run
      - 57.7% placed
      - Release 2.0
+   * - clean-2.0c
+     - ``make signoff NUM_CORES=6`` from a clean clone of a8d6602, stopped in detailed routing after its tree step's estimate (2.204 to 2.845 ns): gate buffers set apart from their gates, the root overloaded
+     - +0.44 (tree step)
+     -
+     - +0.11 (tree step)
+     - 0
+     - not run
+     -
+     - Release 2.0
+   * - clean-2.0d
+     - ``make signoff NUM_CORES=8`` from a clean clone of b009cfd; running when recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0
    * - cts-2.0g
      - as cts-2.0e on clean-2.0a's placement, with a gate driving one buffer for each eight span-bounded leaves; not taken
      - latest 2.928 ns, gate output slew 0.59 ns
+     -
+     -
+     -
+     - not run
+     -
+     - Release 2.0
+   * - cts-2.0h
+     - as cts-2.0e on clean-2.0c's placement, gate buffers put back beside their gates and the top level unsplit (b009cfd)
+     - 2.117 to 2.477 ns, skew 0.360
      -
      -
      -

@@ -406,8 +406,8 @@ trial-2.0d, for the 23 further ``buf_16``.
 reports passed. The run ended at 06:47 UTC (3 h 25 min) with ``22
 passed, 2 failed`` (``signoff`` and ``clock-targets``).
 
-Runs clean-2.0b and clean-2.0c
-------------------------------
+Runs clean-2.0b to clean-2.0d
+-----------------------------
 
 Run clean-2.0b, ``make signoff NUM_CORES=6`` from a clean clone of
 913b9b7 (the fixed outline), started at 05:30 UTC. Its floorplan step
@@ -424,5 +424,22 @@ clean-2.0b's tree-step database with a8d6602's legalization guard, moved
 that one instance to the keep-out's west edge and went on.
 
 Run clean-2.0c, ``make signoff NUM_CORES=6`` from a clean clone of
-a8d6602, started at 06:35 UTC. It had not reached its GDS when this
-record was written.
+a8d6602, started at 06:35 UTC. Its global route step moved the one
+buffer and ended with no overflow (18.3% of the tracks used). Its tree
+step's estimate at slow put ``clk``'s flip-flops at 2.204 to 2.845 ns,
+against 2.208 to 2.558 ns on clean-2.0a's placement. The latest were
+behind a downlink FIFO gate whose buffer the legalization had set 220 um
+away (the gate's output at 0.37 ns of slew), and the root drove the
+eight drivers into which the load bound had split the top level (0.31 ns
+of slew). The run was stopped in detailed routing at 07:11.
+
+Run cts-2.0h reran the tree step on clean-2.0c's placed database with
+each gate's buffer put back beside its gate after the legalization (eight
+had been 20 um or more away) and the top level left unsplit: 2.117 to
+2.477 ns, skew 0.360 ns, the worst flip-flop clock slew 0.130 ns at
+slow. Both went into b009cfd.
+
+Run clean-2.0d, ``make signoff NUM_CORES=8`` from a clean clone of
+b009cfd, started at 07:12 UTC. It had not reached its GDS when this
+record was written; it is the candidate for the release commit, whose
+views, digest and ``runs/signoff.csv`` it will give.

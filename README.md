@@ -34,8 +34,10 @@ stage's leaf-buffer bound is tighter for the slew (b431020). Run
 clean-2.0b of 913b9b7 placed the 2,468 um die and passed the floorplan
 check, then stopped in its global route step on a repair buffer out of
 the legalizer's reach above the keep-out, which a8d6602 moves before
-legalizing. Run clean-2.0c builds a8d6602 and was not finished when this
-was written. Open: a clean `make signoff` of the release commit with the 2.0
+legalizing. Run clean-2.0c of a8d6602 was stopped after its tree step,
+whose estimate had some gates set apart from their buffers; b009cfd puts
+them back, and run clean-2.0d builds b009cfd as the release candidate and
+was not finished when this was written. Open: a clean `make signoff` of the release commit with the 2.0
 views, digest and record committed, and `signoff run --release`. The
 clock tree record's `clk` targets are missed after three attempts and
 listed in `signoff/pending`: insertion 2.575 ns at slow against 2.5
