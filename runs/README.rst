@@ -481,12 +481,12 @@ standard-cell utilization of the core, macros included.
      -
      - Release 2.0
    * - clean-2.0d
-     - ``make signoff NUM_CORES=8`` from a clean clone of b009cfd; running when recorded
+     - ``make signoff NUM_CORES=8`` from a clean clone of b009cfd; in detailed routing when recorded
+     - 2.117 to 2.477 ns (tree step estimate)
      -
      -
-     -
-     -
-     -
+     - 0
+     - not run
      -
      - Release 2.0
    * - cts-2.0g

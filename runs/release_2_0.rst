@@ -440,6 +440,10 @@ had been 20 um or more away) and the top level left unsplit: 2.117 to
 slow. Both went into b009cfd.
 
 Run clean-2.0d, ``make signoff NUM_CORES=8`` from a clean clone of
-b009cfd, started at 07:12 UTC. It had not reached its GDS when this
-record was written; it is the candidate for the release commit, whose
-views, digest and ``runs/signoff.csv`` it will give.
+b009cfd, started at 07:12 UTC. Its tree step gave the same tree as
+cts-2.0h (8 gate buffers moved back, 2.117 to 2.477 ns in the same
+estimate), and its global route ended with no overflow (18.3% of the
+tracks) after moving the one buffer off the keep-out. It was in detailed
+routing, with no GDS yet, when this record was written; it is the
+candidate for the release commit, whose views, digest and
+``runs/signoff.csv`` it will give.
