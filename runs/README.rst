@@ -481,7 +481,7 @@ standard-cell utilization of the core, macros included.
      -
      - Release 2.0
    * - clean-2.0d
-     - ``make signoff NUM_CORES=8`` from a clean clone of b009cfd; in detailed routing when recorded
+     - ``make signoff NUM_CORES=8`` from a clean clone of b009cfd; its ECO stage stopped on an overlap after legalization (DPL-0033) and the routed database went on unrepaired
      - 2.117 to 2.477 ns (tree step estimate)
      -
      -

@@ -443,7 +443,14 @@ Run clean-2.0d, ``make signoff NUM_CORES=8`` from a clean clone of
 b009cfd, started at 07:12 UTC. Its tree step gave the same tree as
 cts-2.0h (8 gate buffers moved back, 2.117 to 2.477 ns in the same
 estimate), and its global route ended with no overflow (18.3% of the
-tracks) after moving the one buffer off the keep-out. It was in detailed
-routing, with no GDS yet, when this record was written; it is the
-candidate for the release commit, whose views, digest and
-``runs/signoff.csv`` it will give.
+tracks) after moving the one buffer off the keep-out. The detailed
+route ended with 0 violations (1,819 s). The ECO stage began at setup
++0.830 ns and hold +0.057 ns on its extraction, gave seven flip-flops a
+clock leaf buffer, inserted 35 hold buffers, and then stopped at 08:06
+on its placement check (DPL-0033): after the legalization, which locks
+every cell that repair left unchanged, the drive-2 flip-flop
+``u_core.u_chan1.u_bbuf.ram_ren`` overlapped the hold buffer
+``hold27766``. The stage wrote its failure marker and the routed database
+went on unrepaired, so the run cannot be the release candidate; its
+``eco-stage`` step will fail. The run was still going (GDS step) when
+this record was written, and its later results are not recorded here.

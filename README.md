@@ -36,8 +36,10 @@ check, then stopped in its global route step on a repair buffer out of
 the legalizer's reach above the keep-out, which a8d6602 moves before
 legalizing. Run clean-2.0c of a8d6602 was stopped after its tree step,
 whose estimate had some gates set apart from their buffers; b009cfd puts
-them back, and run clean-2.0d builds b009cfd as the release candidate and
-was not finished when this was written. Open: a clean `make signoff` of the release commit with the 2.0
+them back (2.117 to 2.477 ns in the tree step's estimate). Run clean-2.0d
+of b009cfd routed with no overflow and no violation, but its ECO stage
+stopped on a placement overlap after legalization (DPL-0033), so it is
+not a release candidate. Open: a clean `make signoff` of the release commit with the 2.0
 views, digest and record committed, and `signoff run --release`. The
 clock tree record's `clk` targets are missed after three attempts and
 listed in `signoff/pending`: insertion 2.575 ns at slow against 2.5
