@@ -218,9 +218,24 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A new or resized cell that placement left FIRM (the SRAM register rows) may move here too: a
+# flip-flop sized to drive 2 in its FIRM place grew into a locked hold buffer, neither could move,
+# and the placement check stopped the stage (DPL-0033, run clean-2.0d)
+set firm {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "FIRM" && !([dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 

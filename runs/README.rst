@@ -489,6 +489,15 @@ standard-cell utilization of the core, macros included.
      - not run
      -
      - Release 2.0
+   * - eco-2.0d
+     - the ECO stage alone, with FIRM resized cells free in its legalization, on clean-2.0d's routed database; past the placement check when recorded
+     - +0.830 (before repair)
+     -
+     - +0.057 (before repair)
+     -
+     - not recorded
+     -
+     - Release 2.0
    * - cts-2.0g
      - as cts-2.0e on clean-2.0a's placement, with a gate driving one buffer for each eight span-bounded leaves; not taken
      - latest 2.928 ns, gate output slew 0.59 ns

@@ -454,3 +454,12 @@ every cell that repair left unchanged, the drive-2 flip-flop
 went on unrepaired, so the run cannot be the release candidate; its
 ``eco-stage`` step will fail. The run was still going (GDS step) when
 this record was written, and its later results are not recorded here.
+
+The flip-flop had been FIRM (the SRAM register rows), so the
+legalization could move neither it nor its locked neighbour. The ECO
+stage now frees a new or resized FIRM cell for that legalization and
+restores its status after it. Run eco-2.0d reran the ECO stage with that
+change on clean-2.0d's routed database (``flow/eco_extract.tcl`` and
+``flow/eco.tcl`` through the flow's ``run`` target in a work folder of
+its own): it passed the placement check and went on to reroute its 170
+nets at 08:12 UTC; its end is not recorded here.

@@ -39,7 +39,9 @@ whose estimate had some gates set apart from their buffers; b009cfd puts
 them back (2.117 to 2.477 ns in the tree step's estimate). Run clean-2.0d
 of b009cfd routed with no overflow and no violation, but its ECO stage
 stopped on a placement overlap after legalization (DPL-0033), so it is
-not a release candidate. Open: a clean `make signoff` of the release commit with the 2.0
+not a release candidate; the ECO stage now frees resized FIRM cells for
+that legalization, and its rerun on that database (run eco-2.0d) passed
+the placement check, with its end not recorded. Open: a clean `make signoff` of the release commit with the 2.0
 views, digest and record committed, and `signoff run --release`. The
 clock tree record's `clk` targets are missed after three attempts and
 listed in `signoff/pending`: insertion 2.575 ns at slow against 2.5
