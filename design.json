@@ -17,6 +17,7 @@
     "rtl/rate_table.sv",
     "rtl/rate_alloc.sv",
     "rtl/component_code.sv",
+    "rtl/desc_slot.sv",
     "rtl/quantizer.sv",
     "rtl/packer.sv",
     "rtl/fdbaq_channel.sv",

@@ -67,20 +67,36 @@ module ctrl_decoder #(
   logic        control_word;
   logic        in_reset;
   logic        register_clk;
+  logic        word_clk;
   logic        line_clk;
 
   // fifo word register
   assign fifo_pop = !fifo_empty;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  // the read data is the slot that rx_clk writes next while the FIFO is empty, so the register
+  // loads only when the synchronized write pointer shows a word
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(!fifo_empty || in_reset),
+    .scan_en(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       word_ctl <= 1'b0;
       payload <= '0;
-    end else begin
+    end else if (!fifo_empty) begin
       word_ctl <= fifo_data[32];
       payload <= fifo_data[31:0];
     end
   end
+
+  word_loaded: assert property (
+    @(posedge clk)
+      !clk_rst_n || !$past(clk_rst_n) || $past(!fifo_empty)
+      || ({word_ctl, payload} == $past({word_ctl, payload}))
+  );
 
   // words are dropped from the request of a core reset until it ends
   always_ff @(posedge clk or negedge core_rst_n) begin

@@ -65,6 +65,22 @@ module fdbaq_channel #(
   logic         q_parity;
   logic [9:0]   q_seq;
 
+  logic         alloc_valid;
+  logic         alloc_ready;
+  logic [7:0]   alloc_start_word;
+  logic [7:0]   alloc_count;
+  logic [4:0]   alloc_sigma;
+  logic [2:0]   alloc_rate;
+  logic [3:0]   alloc_class;
+  logic         alloc_map_valid;
+  logic         alloc_parity;
+  logic [7:0]   alloc_range;
+  logic [12:0]  alloc_line;
+  logic [9:0]   alloc_seq;
+  logic [5:0]   alloc_charge;
+  logic [149:0] alloc_thresholds;
+  logic [216:0] alloc_desc;
+
   logic         desc_valid;
   logic         desc_ready;
   logic [7:0]   desc_start_word;
@@ -79,6 +95,7 @@ module fdbaq_channel #(
   logic [9:0]   desc_seq;
   logic [5:0]   desc_charge;
   logic [149:0] desc_thresholds;
+  logic [216:0] slot_desc;
 
   logic         rd_req;
   logic [7:0]   rd_addr;
@@ -196,20 +213,20 @@ module fdbaq_channel #(
     .tbl_we(tbl_we),
     .tbl_index(tbl_index),
     .tbl_rate(tbl_rate),
-    .desc_valid(desc_valid),
-    .desc_ready(desc_ready),
-    .desc_start_word(desc_start_word),
-    .desc_count(desc_count),
-    .desc_sigma(desc_sigma),
-    .desc_rate(desc_rate),
-    .desc_class(desc_class),
-    .desc_map_valid(desc_map_valid),
-    .desc_parity(desc_parity),
-    .desc_range(desc_range),
-    .desc_line(desc_line),
-    .desc_seq(desc_seq),
-    .desc_charge(desc_charge),
-    .desc_thresholds(desc_thresholds),
+    .desc_valid(alloc_valid),
+    .desc_ready(alloc_ready),
+    .desc_start_word(alloc_start_word),
+    .desc_count(alloc_count),
+    .desc_sigma(alloc_sigma),
+    .desc_rate(alloc_rate),
+    .desc_class(alloc_class),
+    .desc_map_valid(alloc_map_valid),
+    .desc_parity(alloc_parity),
+    .desc_range(alloc_range),
+    .desc_line(alloc_line),
+    .desc_seq(alloc_seq),
+    .desc_charge(alloc_charge),
+    .desc_thresholds(alloc_thresholds),
     .commit_valid(commit_valid),
     .commit_length(commit_length),
     .commit_charge(commit_charge),
@@ -229,6 +246,26 @@ module fdbaq_channel #(
     .mbist_clear(mbist_clear),
     .mbist_fail(map_fail)
   );
+
+  // one descriptor waits here, so that the allocator's steps for the next block overlap the
+  // quantizer's work on a short block
+  assign alloc_desc = {alloc_start_word, alloc_count, alloc_sigma, alloc_rate, alloc_class, alloc_map_valid, alloc_parity, alloc_range, alloc_line, alloc_seq, alloc_charge, alloc_thresholds};
+
+  desc_slot #(
+    .WIDTH(217)
+  ) u_slot (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .in_valid(alloc_valid),
+    .in_ready(alloc_ready),
+    .in_data(alloc_desc),
+    .out_valid(desc_valid),
+    .out_ready(desc_ready),
+    .out_data(slot_desc)
+  );
+
+  assign {desc_start_word, desc_count, desc_sigma, desc_rate, desc_class, desc_map_valid, desc_parity, desc_range, desc_line, desc_seq, desc_charge, desc_thresholds} = slot_desc;
 
   quantizer u_quant (
     .clk(clk),

@@ -230,6 +230,8 @@ module rate_alloc #(
   logic [2:0]   table_rate;
   logic [2:0]   entry_rate;
   logic [12:0]  error;
+  logic [2:0]   gain;
+  logic         loop_on;
   logic         force_low;
   logic [12:0]  error_shifted;
   logic [3:0]   offset;
@@ -507,7 +509,7 @@ module rate_alloc #(
   );
 
   // occupancy offset and rate
-  assign error_shifted = $signed(error) >>> loop_gain;
+  assign error_shifted = $signed(error) >>> gain;
   assign rate_sum = {2'd0, entry_rate} + {offset[3], offset};
 
   always_comb begin
@@ -537,6 +539,8 @@ module rate_alloc #(
       scale <= '0;
       entry_rate <= '0;
       error <= '0;
+      gain <= '0;
+      loop_on <= 1'b0;
       force_low <= 1'b0;
       offset <= '0;
       desc_rate <= '0;
@@ -547,14 +551,18 @@ module rate_alloc #(
         scale <= sigma_scale(desc_sigma);
       end
 
+      // every loop field of one choice is taken in the same cycle, so that a LOOP write never
+      // splits a choice between its old and new values
       if (step == STEP_TABLE) begin
         entry_rate <= table_rate;
         error <= {2'd0, loop_setpoint} - {1'b0, ledger_words};
+        gain <= loop_gain;
+        loop_on <= loop_enable;
         force_low <= ledger_words > 12'd768;
       end
 
       if (step == STEP_OFFSET) begin
-        if (!loop_enable) begin
+        if (!loop_on) begin
           offset <= '0;
         end else if ($signed(error_shifted) > 13'sd4) begin
           offset <= 4'd4;

@@ -531,6 +531,13 @@ def lines():
     c.op(OP_RX_CLOCK, 37, 1)
     c.idle_status()
     c.check_exact()
+
+    # lines of one full block and a short one, back to back at full rate, with
+    # the registers at their reset values: no line and no sample may be lost
+    loud = [(60.0, 60.0)] * 2
+    for length in [129] * 40 + list(range(130, 138)) * 5:
+        c.line(length, loud)
+    c.idle_status()
     return c
 
 
@@ -559,7 +566,7 @@ def short():
 
 
 def tables():
-    c = Case("tables", 104, 1000)
+    c = Case("tables", 104, 1600)
     c.loop(LOOP_OFF)
     c.quiet()
     profile = c.profile(2, low=1.0, high=90.0)
@@ -632,7 +639,49 @@ def tables():
             if model.table_index(block.map_class, block.sigma) != entry:
                 raise ValueError("tables: probe missed entry %d" % entry)
     c.idle_status()
+    loop_sweep(c, profile)
     return c
+
+
+def loop_sweep(c, profile):
+    """A LOOP write swept across one block's rate choice.
+
+    The downlink holds the first block of each step, so the ledger is its exact
+    length when the second block's rate is chosen, and the rate must be the
+    one that the old or the new LOOP value gives with that ledger.
+    """
+    c.table([2] * model.RATE_TABLE_ENTRIES)
+    c.quiet()
+    for old, new in ((0x00F000, 0x0087FF), (0x0007FF, 0x008000)):
+        for delay in [d for d in range(-6, 25) if d]:
+            c.op(OP_RX_CLOCK, 41, 2)
+            c.word(model.reg_write_word(model.REG_DRAIN_RATE0, 0))
+            c.word(model.reg_write_word(model.REG_DRAIN_RATE1, 0))
+            c.word(model.reg_write_word(model.REG_LOOP, 0))
+            c.word(model.soft_reset_word(core=True))
+            c.quiet(3)
+            first = len(c.records)
+            c.line(model.BLOCK_SAMPLES, profile)
+            held = [1 + len(r["block"].payloads[r["block"].table_rate]) for r in c.records[first:]]
+            c.word(model.reg_write_word(model.REG_LOOP, old))
+            first = len(c.records)
+            write = model.reg_write_word(model.REG_LOOP, new)
+            if delay < 0:
+                words = c.line(model.BLOCK_SAMPLES, profile, stop=delay)
+                c.word(write)
+                for word in words[delay:]:
+                    c.word(word)
+            else:
+                c.line(model.BLOCK_SAMPLES, profile)
+                c.word(write, delay - 1)
+            for record in c.records[first:]:
+                ledger = held[record["block"].channel]
+                rates = [model.choose_rate(2, ledger, value) for value in (old, new)]
+                record["low"], record["high"] = min(rates), max(rates)
+            c.word(model.reg_write_word(model.REG_DRAIN_RATE0, 0x1AAB))
+            c.word(model.reg_write_word(model.REG_DRAIN_RATE1, 0x1AAB))
+            c.quiet(3)
+    c.idle_status()
 
 
 def control():
