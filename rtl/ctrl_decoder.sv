@@ -67,7 +67,6 @@ module ctrl_decoder #(
   logic        control_word;
   logic        in_reset;
   logic        register_clk;
-  logic        word_clk;
   logic        line_clk;
 
   // fifo word register
@@ -75,14 +74,7 @@ module ctrl_decoder #(
 
   // the read data is the slot that rx_clk writes next while the FIFO is empty, so the register
   // loads only when the synchronized write pointer shows a word
-  clock_gate u_word_gate (
-    .clk(clk),
-    .enable(!fifo_empty || in_reset),
-    .scan_en(scan_en),
-    .gated_clk(word_clk)
-  );
-
-  always_ff @(posedge word_clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       word_ctl <= 1'b0;
       payload <= '0;

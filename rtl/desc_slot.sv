@@ -40,7 +40,7 @@ module desc_slot #(
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(load || in_reset),
+      .enable(in_valid || in_reset),
       .scan_en(scan_en),
       .gated_clk(data_clk[g])
     );
