@@ -362,14 +362,17 @@ A SOFT_RESET control word requests any of the three soft resets (core
 pipeline, receive link, downlink) by its bits ``P[2:0]``, as specified in
 Luapula-FDBAQ interface, Control words and Resets. The core pipeline reset
 lasts four ``clk`` cycles. A link reset is held until the link's clock
-has acknowledged it, and that clock must run for the reset to end. Receive
-words after the SOFT_RESET word are dropped until the reset has ended, and
-the end is marked by a status packet with the cause of the reset (1, 2 or
-3, one packet for a word that requests several). The receiver should
-therefore send the next LINE_START only after that status packet has
-arrived. Registers, rate tables and counters keep their values through a
-soft reset, and only ``rst_n`` clears them. In ``test_mode`` the soft
-resets are disabled.
+has acknowledged it, and that clock must run for the reset to end. For a
+core pipeline reset, receive words after the SOFT_RESET word are dropped
+until the reset has ended. For a receive-link reset, up to two words after
+it may still be taken, and later words are dropped until the link is out
+of reset. A downlink reset drops no receive word. The end of a soft reset
+is marked by a status packet with the cause of the reset (1, 2 or 3, one
+packet for a word that requests several). The receiver should therefore
+send the next LINE_START only after that status packet has arrived.
+Registers, rate tables and counters keep their values through a soft
+reset, and only ``rst_n`` clears them. In ``test_mode`` the soft resets are
+disabled.
 
 Pin timing
 ----------

@@ -205,16 +205,20 @@ A LINE_START is accepted only when, for both channels, the block buffer
 has room for a whole block (64 free words) and the queue of closed blocks
 has a free entry. Otherwise the line is dropped whole: ``lines_dropped``
 counts it and each of its sample words is counted in ``samples_dropped``.
+The block that the LINE_START closes may or may not be counted in this
+check, so the first block of an accepted line can still be discarded at a
+full queue of closed blocks.
 An accepted line toggles the line parity, which selects the map bank that
 the line writes. Line parity is 0 for the first line after a reset of the
 core pipeline.
 
-A sample that finds the block buffer full is dropped and counted in
-``samples_dropped``; the block goes on with the samples stored. A block
-that closes while the queue of closed blocks is full is discarded: it gets
-a sequence number, is counted in ``blocks_dropped`` of its channel, and no
-packet is sent for it. At the stated clock ratio neither happens for lines
-of 128 samples or more.
+A sample that finds its block buffer full is dropped, and the block goes
+on with the samples stored. Such drops are counted in ``samples_dropped``
+once for each sample word, whichever channels drop it (below the stated
+clock ratio the counter may count fewer). A block that closes while the
+queue of closed blocks is full is discarded: it gets a sequence number, is
+counted in ``blocks_dropped`` of its channel, and no packet is sent for it.
+At the stated clock ratio neither happens for lines of 128 samples or more.
 
 Every block of a channel gets the next value of the channel's 10-bit block
 sequence number, counted from 0 after a core pipeline reset, whether its
@@ -247,9 +251,11 @@ each range block index, in two banks. A line of parity ``p`` reads bank
 The entry of range block ``r`` in bank ``b`` is valid when ``r`` is below
 that count. Writing entry ``r`` of bank ``b`` sets the count of ``b`` to
 ``r + 1`` when ``r`` is at most the count; a write above the count leaves
-it unchanged, so a range block lost before the allocator ends the valid
-prefix. Both counts are cleared by ``rst_n``, by a core pipeline reset
-and by memory BIST.
+it unchanged. The count is not cleared when a line starts, so the entry of
+a range block lost before the allocator keeps the value that an earlier
+line of the same parity wrote, and stays valid while it is below the count.
+Both counts are cleared by ``rst_n``, by a core pipeline reset and by
+memory BIST.
 
 For each block, with ``m`` its mean magnitude and ``r`` its range block:
 
@@ -270,13 +276,16 @@ Rate selection and occupancy loop
 Each channel has a ledger counted in queue words. It is the channel's
 committed queue occupancy plus the charges of its blocks that have a rate
 but are not yet committed or dropped. The ledger rises by a block's charge
-when its rate is chosen, changes by the exact length minus the charge when
-the block commits, falls by the charge when the block is dropped, and falls
-by one for every word that the reader takes from the queue, skipped words
-included. The ledger is held between 0 and 4,095 words.
+when its rate is chosen. It changes by the exact length minus the charge
+for a commit, falls by the charge for a drop, and falls by one for every
+word that the reader takes from the queue, skipped words included. The
+ledger takes a commit, a drop, a word taken and skipped words three cycles
+after the queue pointers show them. The ledger is held between 0 and 4,095
+words.
 
-The rate of a block is chosen from the rate table entry ``T`` and the
-ledger ``L`` at the moment of the choice:
+The rate of a block is chosen from the rate table entry ``T``, the ledger
+``L`` and the LOOP fields, all taken in one cycle, the moment of the
+choice:
 
 * ``e = setpoint - L`` (signed), ``offset = clamp(e >>> gain, -4, 4)`` when
   the loop is enabled, otherwise 0;
@@ -424,14 +433,16 @@ A status packet has four words.
      - length, 4
    * - 0
      - ``[51:39]``
-     - line number of the last accepted LINE_START (0 after ``rst_n``)
+     - line number of the last accepted LINE_START (0 after ``rst_n``, kept
+       through soft resets and BIST)
    * - 0
      - ``[38:36]``
      - cause: 0 request, 1 core pipeline reset, 2 receive-link reset,
        3 downlink reset, 4 end of memory BIST
    * - 0
      - ``[35:26]``
-     - status sequence number, from 0 after ``rst_n``
+     - status sequence number (0 after ``rst_n``, kept through soft resets
+       and BIST)
    * - 0
      - ``[7:0]``
      - die revision, with the base-layer revision in ``[7:4]`` and the
@@ -460,22 +471,28 @@ new base raises ``[7:4]`` and clears ``[3:0]``. Dies of release 1.2 read
 0x11, dies of release 1.1 read 0x10, and dies of release 1.0 read 0 in
 ``[7:0]``. The counters are 16 bits, saturate
 at 65,535, and are cleared only by ``rst_n``. The packet's fields are taken
-in the cycle in which the packet is built. A status request that arrives
-while an earlier one has not yet been built is merged with it, and the
-packet gives the latest cause. Requests in the same cycle give the highest
-cause among them.
+in the cycle in which the packet is built. The queue occupancy shows a
+commit or a word taken at once, ``blocks_committed`` and ``blocks_dropped``
+count a block one cycle after its commit or drop, and the ledger takes each
+change three cycles after its event, so a packet built within three cycles
+of such an event can show it in some of these fields and not yet in others.
+A status request that arrives while an earlier one has not yet been built
+is merged with it, and the packet gives the latest cause. Requests in the
+same cycle give the highest cause among them.
 
 Output queues and order
 -----------------------
 
 Each channel's committed packets wait in a queue of 1024 words. The reader
 takes whole packets in turn from channel 0, channel 1 and status, skipping
-a source that has nothing eligible. A channel's packet is eligible when it
-is committed whole and the channel's token count is above zero. The token
-count rises by DRAIN_RATE every cycle, to at most 64 words, and falls by
-one for each word taken, so it goes negative during a packet. A packet is
-sent at the downlink's speed once started, and the channel's long-term rate
-is its DRAIN_RATE. A status packet needs no tokens.
+a source that has nothing eligible. The turn starts at channel 0 after
+``rst_n`` and is kept through soft resets and BIST. A channel's packet is
+eligible when it is committed whole and the channel's token count is above
+zero. The token count rises by DRAIN_RATE every cycle, to at most 64
+words, and falls by one for each word taken, so it goes negative during a
+packet. A packet is sent at the downlink's speed once started, and the
+channel's long-term rate is its DRAIN_RATE. A status packet needs no
+tokens.
 
 A packer that would overwrite a word the reader has not taken drops its
 current block instead: the block gets no packet, ``blocks_dropped`` counts
@@ -515,27 +532,30 @@ Resets
        kept. A packet that the reader has started keeps its stated length:
        every word of it not yet in the downlink FIFO when the reset starts
        is sent as a zero word, and ``packets_aborted`` counts it. Token
-       counts are cleared to zero. Receive words after the SOFT_RESET word
-       are dropped, uncounted, until the reset has ended. A status packet
-       with cause 1 follows.
+       counts are cleared to zero. Blocks cleared by the reset are not
+       counted in ``blocks_dropped``. Receive words after the SOFT_RESET
+       word are dropped, uncounted, until the reset has ended. A status
+       packet with cause 1 follows.
    * - receive link
      - Both halves of the receive FIFO and its pointer synchronizers, the
-       receive capture registers. Words on the port are dropped until the
-       link is out of reset. An open line stays open. A status packet with
-       cause 2 follows.
+       receive capture registers. Up to two words after the SOFT_RESET word
+       may still be taken, and later words on the port are dropped until
+       the link is out of reset. An open line stays open. A status packet
+       with cause 2 follows.
    * - downlink
      - Both halves of the downlink FIFO, the reader's packet in progress
-       and the transmitter. The reader moves the read pointer to the end of
-       the packet in progress, and the ledger falls by the words skipped,
-       so the queue goes on at the next packet. Skipped words take no
-       tokens. A packet whose header has not entered the downlink FIFO is
-       not skipped and is sent whole after the reset. Packets already wholly
-       in the downlink FIFO are lost with its content. A status packet that
-       has not wholly entered the FIFO when the reset starts is sent again
-       whole, with its original fields, before the cause 3 packet; one that
-       has is lost, which the formatter sees as a gap in the status sequence
-       numbers. ``dl_valid`` stays low until the downlink is out
-       of reset. A status packet with cause 3 follows.
+       and the transmitter. Receive words are taken as usual. The reader
+       moves the read pointer to the end of the packet in progress, and the
+       ledger falls by the words skipped, so the queue goes on at the next
+       packet. Skipped words take no tokens. A packet whose header has not
+       entered the downlink FIFO is not skipped and is sent whole after the
+       reset. Packets already wholly in the downlink FIFO are lost with its
+       content. A status packet that has not wholly entered the FIFO when
+       the reset starts is sent again whole, with its original fields,
+       before the cause 3 packet; one that has is lost, which the formatter
+       sees as a gap in the status sequence numbers. ``dl_valid`` stays low
+       until the downlink is out of reset. A status packet with cause 3
+       follows.
 
 A soft reset lasts four cycles for the core pipeline. A link reset is held
 in ``clk`` until the link's own clock has acknowledged it, so it also takes
@@ -563,7 +583,8 @@ Where requests meet
        block's last sample word applies; the order with later writes is
        not fixed.
    * - REG_WRITE of DRAIN_RATE or LOOP during traffic
-     - Takes effect in the cycle after it is decoded.
+     - Takes effect in the cycle after it is decoded. A rate choice uses
+       either the old or the new LOOP value whole.
    * - LINE_START before the line's last sample
      - The line closes, its open block is a short last block, the new
        line opens.
@@ -588,9 +609,12 @@ Where requests meet
      - The core pipeline and the downlink are held in reset (as for the
        soft resets, but with no status packet until the end); no receive
        word is taken and ``dl_valid`` stays low. A packet in progress is
-       cut as by a downlink reset and is not counted as aborted.
+       cut as by a downlink reset and is not counted as aborted. A soft
+       reset that has not ended when BIST starts ends when BIST ends, and
+       its status request follows the cause 4 request.
    * - Core pipeline and downlink resets starting together
-     - The packet in progress is cut as by a downlink reset.
+     - The packet in progress is cut as by a downlink reset, with no zero
+       words, and is not counted as aborted.
    * - ``bist_en`` lowered
      - The pipeline and downlink restart empty; map entries are invalid;
        a status packet with cause 4 follows.

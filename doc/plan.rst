@@ -165,19 +165,34 @@ identity enters a queue of four closed blocks. In the second stage the
 allocator takes descriptors in order: it divides the sum by the count for
 the mean magnitude, finds the sigma index, reads and updates the map entry,
 looks up the rate table, applies the occupancy offset, charges the ledger,
-and computes the block's thresholds. In the third stage the quantizer reads
-the block's samples back from the ring at one sample a cycle and the packer
-packs the codes into words, writes the header and commits the block.
+and computes the block's thresholds, in 34 steps. Its descriptor then waits
+in a one-entry slot, and the allocator takes the next closed block at once.
+In the third stage the quantizer reads the block's samples back from the
+ring at one sample a cycle and the packer packs the codes into words, writes
+the header and commits the block.
 
 The stages are decoupled by the queue and by the ring, not by input block
 periods, so a short last block followed at once by more lines does not
 overrun the ring: the third stage works on whatever blocks are queued. A
 LINE_START is accepted only when the ring has room for a whole block and
 the queue has a free entry; otherwise the line is dropped whole and
-counted. At 100 Msps and 120 MHz a full block arrives every 154 cycles, and
-the third stage needs at most about 140 cycles for it at the highest rate, so
-lines of 128 samples and more are never dropped. A line that ends is stepped out
-by the second and third stages without waiting for the next line.
+counted.
+
+At 100 Msps and 120 MHz a line of ``N`` samples arrives in ``1.2 (N + 1)``
+cycles, its LINE_START included, so 156 cycles for 129 samples. A line of
+129 to 256 samples is a full block and a short one. The quantizer takes the
+next descriptor 133 or 134 cycles after a full block's, and the allocator
+needs 34 steps a block. Without the slot the allocator could start a block
+only once the quantizer had taken the one before, so its 34 steps for the
+next line's full block followed every short block, and a line of 129
+samples took 134 + 34 = 168 cycles. With the slot both of a line's descriptors are
+ready before the quantizer needs them. In the bench run ``lines`` (lines of
+129 to 137 samples back to back) each quantizer took a full block's
+descriptor 22 to 33 cycles after the short block's, so every line took the
+156 to 166 cycles of its input, and no line or sample was dropped. Longer
+lines leave more time, so lines of 128 samples and more are never dropped.
+A line that ends is stepped out by the second and third stages without
+waiting for the next line.
 
 Each block carries its own line parity and range block index through the
 pipeline, so a block of one line never reads or writes the other line's map
@@ -231,13 +246,13 @@ only committed words, reads a packet's header first and takes exactly the
 length it gives. There is no FIFO of lengths. A packer word at address
 ``a`` may enter the packer's FIFO only while ``a - rp < 1024``; otherwise the
 block is dropped, the write pointer rewinds to the block start, and the
-block's charge is removed from the ledger in the same cycle.
+block's charge is removed from the ledger.
 
 A burst of one-sample blocks can fill a packer's FIFO, since each
 out-of-order header waits for its slot. A full FIFO then holds the
-quantizer, and the ring absorbs the pause. The packet end pointer is used
-only while a packet whose header has arrived is in progress, and both
-resets cancel bank reads in flight.
+quantizer, and the ring absorbs the pause, so no block is dropped for a
+full FIFO. The packet end pointer is used only while a packet whose header
+has arrived is in progress, and both resets cancel bank reads in flight.
 
 The one-cycle loop is the pointer increment, gated by the 2-bit slot match
 and the full check. The read pointer reaches the packers through a register
@@ -259,8 +274,9 @@ programmed one. The reader writes each word with a packet-start flag into
 the downlink FIFO. It keeps up to four bank reads in flight, one for each
 bank, and each bank's output register holds its word until the word enters
 the FIFO. Before a packet's header arrives it reads up to three words
-ahead, and words past the packet's end are discarded. The read pointer, the
-ledger and the token count move when a word enters the FIFO.
+ahead, and words past the packet's end are discarded. The read pointer and
+the token count move when a word enters the FIFO, and the ledger takes the
+word later (Luapula-FDBAQ interface, Rate selection and occupancy loop).
 
 The reader's packet end pointer and remaining length are outside the
 downlink reset. On a downlink reset the reader moves the read pointer of the
@@ -300,10 +316,11 @@ pointers and the ledgers for four cycles. Each link reset owns its whole
 FIFO: it is a level held in ``clk`` until the far domain acknowledges it
 through a synchronizer, asserts asynchronously on both halves of the FIFO,
 and each half is released through its own synchronizer, so a slow or
-stopped far clock cannot miss it. The control decoder, the registers, the
-rate tables, the status counters, the reader and BIST are reset only by
-``rst_n``. While ``bist_en`` is high the core pipeline and the downlink
-are held in reset.
+stopped far clock cannot miss it. The registers, the rate tables, the
+status counters, the reader and BIST are reset only by ``rst_n``, and so is
+the control decoder apart from its line state and line parity, which the
+core pipeline reset clears. While ``bist_en`` is high the core pipeline
+and the downlink are held in reset.
 
 In ``test_mode`` every asynchronous clear is taken from ``rst_n`` through a
 mux after its synchronizer, and the soft resets are gated off, so shifting

@@ -56,9 +56,10 @@ Models
 In the message model every message that a state does not expect is an
 error: read data at a reader that has asked for none, a second read
 request, a request for an uncommitted word, a write over a word not yet
-read. Ledger updates are not messages, since the ledger takes every change
-in the cycle of its event. The message model keeps each queue shifted so
-that its read pointer is zero, which is exact at a level without slots.
+read. Ledger updates are not messages, since both models apply every
+ledger change in the cycle of its event. The message model keeps each
+queue shifted so that its read pointer is zero, which is exact at a level
+without slots.
 
 The cycle model has one rule for a normal cycle and one for each reset.
 In a normal cycle each packer may hold, push a word or open a block, and
@@ -159,11 +160,12 @@ a stale packet end been loaded instead, the read pointer would have moved
 back over the header, whose bank word the packer may already have been
 allowed to overwrite.
 
-Rule: the read pointer and the ledger move when a word reaches the
-reader, and the reader's read address runs ahead of the read pointer by
-its reads in flight. A downlink reset before a header has arrived skips
-nothing, and the packet is sent whole after the reset (Luapula-FDBAQ
-interface, Resets). The full check then sees a read pointer that lags
+Rule: the read pointer moves when a word reaches the reader, the ledger
+counts the word from that move and not from the bank read, and the
+reader's read address runs ahead of the read pointer by its reads in
+flight. A downlink reset before a header has arrived skips nothing, and
+the packet is sent whole after the reset (Luapula-FDBAQ interface,
+Resets). The full check then sees a read pointer that lags
 the bank reads, which can only drop early. The models' constant is
 ``READ_POINTER_AT_ARRIVAL``.
 
@@ -219,8 +221,8 @@ Rule: a drop rewinds the write pointer to one past the block start and
 leaves the block start where it is. The models' constant is
 ``DROP_KEEPS_BLOCK_START``.
 
-A full FIFO drops the block
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A full packer FIFO
+~~~~~~~~~~~~~~~~~~
 
 The specification lets no slot wait stall the quantizer but gives no rule
 for a full packer FIFO. Words of one block follow the slots at one word a
@@ -233,10 +235,13 @@ cycle 5 and its header in cycle 6. The first word of the next block finds
 four words queued in cycle 7 ("packer FIFO overflow"), while the header
 of word 0 waits for its slot in cycle 8.
 
-Rule: a word that finds its FIFO full is treated as a word that finds the
-queue full. The block is dropped and counted. At the packer's average of
-under one word in three cycles this happens only in bursts of short
-blocks. The cycle model's constant is ``FULL_FIFO_DROPS``, and the
+The RTL holds the quantizer while its FIFO is full and drops no block for
+it (Output queues and crossbar, above).
+
+Rule: in the models, a word that finds its FIFO full is treated as a word
+that finds the queue full, and the block is dropped and counted. The cycle
+model checks this drop rule in place of the RTL's hold, so the hold is not
+model-checked. The cycle model's constant is ``FULL_FIFO_DROPS``, and the
 message model, which has no slots, always applies the rule.
 
 Other points
@@ -246,10 +251,13 @@ The models also settle the following, with no counterexample needed:
 
 - The commit pointer moves to the block start plus the header's length,
   in the cycle the header is written, and the ledger replaces the block's
-  charge by its exact length in the same cycle. The FIFO's order makes
-  the header the last word of its block to be written.
-- The ledger takes every change of a cycle together: a charge, a commit, a
-  drop, a word taken and the words skipped by a downlink reset.
+  charge by its exact length in one step, three cycles after the commit
+  pointer moves. The FIFO's order makes the header the last word of its
+  block to be written.
+- The ledger applies the commits, drops, words taken and words skipped by
+  a downlink reset of one cycle together, after the same delay, and takes
+  a charge in the cycle of the rate choice. Every delayed change lowers
+  the ledger, so the delay only errs toward lower rates.
 - The core pipeline reset clears the charges of the blocks still in the
   pipeline together with the ledger.
 - Filler words move neither the read pointer nor the ledger.
@@ -306,8 +314,9 @@ packet.
    * - Bursts of short blocks
      - Lines of one sample each, back to back at full input rate on both
        channels, downlink running.
-     - Every packet sent is whole and correct. A block that finds the
-       FIFO full is counted in ``blocks_dropped``.
+     - Every packet sent is whole and correct. Blocks are dropped only at
+       a full queue of closed blocks or a full output queue, and are
+       counted.
    * - Drain
      - At the end of every test, input stopped.
      - Both queues drain to empty and the ledgers return to zero.
