@@ -242,4 +242,4 @@ also needs Debian's `rumur`.
 | `doc/` | specification, plan, review table, protocol models |
 | `runs/` | run table and records |
 | `views/` | release 1.2's hand-off views, which the ECO's sign-off compares with each run's rebuilt ones |
-| `eco/` | release 1.2's RTL and test patch, applied to a copy by `make eco-copy` |
+| `eco/release_1_2/` | release 1.2's RTL and test patch, its ECO and setup sign-off configurations, release 1.1's digest and the spare-cell rehearsal, outside the build and CI; they run at 64c0d5b (the rehearsal at a6e9c04), as `eco/release_1_2/README.rst` gives |
