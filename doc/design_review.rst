@@ -428,7 +428,7 @@ for what would stop it on the frozen base of release 1.1.
 Review of the release 2.0 plan
 ------------------------------
 
-Release 2.0, a new base that spends less power for the same function,
+Release 2.0, planned as a new base that spends less power for the same function,
 pads, outline and limits, was reviewed by working cases through its
 clock gates, clock tree and locked testbench.
 

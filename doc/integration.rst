@@ -259,7 +259,7 @@ the board's clocks. They assume a 50% duty cycle, which matters for
 ``dl_clk`` because both of its edges launch downlink beats.
 
 From release 2.0 the register groups that load only on an enable are
-clocked through 98 clock gates (``sg13g2_slgcp_1``), which stop their
+clocked through 106 clock gates (``sg13g2_slgcp_1``), which stop their
 clock while the enable is low. They save power only and change no
 behaviour at the pins. Each gate opens during ``rst_n`` and for one cycle
 after it, so that every register takes its reset value, and opens while
@@ -300,9 +300,13 @@ gated. The gates and their enables:
      - 6
      - a block closed, a sum written, or a sample accepted
    * - map, rate, threshold and descriptor state (each channel)
-     - 329
+     - 333
      - 7
      - the allocator's set-up and threshold phases, a descriptor ready
+   * - descriptor slot (each channel)
+     - 215
+     - 4
+     - the allocator's descriptor ready
    * - rate table (each channel)
      - 384
      - 8
@@ -464,9 +468,17 @@ dies read 0. Software should read the field from the first status packet
 after ``rst_n`` and key any revision-dependent behaviour on it. Release
 1.2 differs from release 1.1 in its revision field and in two antenna
 jumpers alone. Release 2.0 is a new base with clock gates, a new clock
-tree and drive-1 flip-flops for lower power. Its function at the pins is
-cycle for cycle that of release 1.2 apart from the revision field, so the
-releases behave alike in every other way.
+tree and drive-1 flip-flops for lower power, and it differs from release
+1.2 in function in three ways. Lines of 129 to 137 samples sent back to
+back at 100 Msps are no longer dropped, because a descriptor slot lets each
+allocator work one block ahead of its quantizer. A rate choice takes the
+set point, gain and enable of LOOP from one cycle, so a LOOP write gives
+the old or the new value whole. The control decoder loads a receive word
+only when the FIFO holds one. A block can therefore be charged earlier
+than in release 1.2, so with the loop enabled the rates
+and the packet times at the pins can differ from release 1.2's for the
+same input, while every packet keeps the format and rate rules of
+Luapula-FDBAQ interface.
 
 Each revision bit is driven by a tie cell with a tie cell of the other
 value abutting it, so a metal-only revision changes the field by moving

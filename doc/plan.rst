@@ -976,7 +976,7 @@ no enable one cell from a register.
 
 ``scripts/gate_enables.py`` runs the locked bench's ``workload`` case with
 a probe on every gate and counts the cycles in which each gate is open.
-On the RTL of release 2.0:
+On the synthesized netlist of release 2.0 (run clean-2.0e):
 
 .. list-table:: Clock gates and their open share on the workload
    :header-rows: 1
@@ -1019,9 +1019,13 @@ On the RTL of release 2.0:
      - 2
      - a descriptor ready or the set-up phase, 0.56% and 9.7%
    * - map, rate and threshold state (each channel)
-     - 263
+     - 267
      - 5
      - the set-up and threshold phases, 9.1%
+   * - descriptor slot (each channel)
+     - 215
+     - 4
+     - the allocator's descriptor ready, 0.56%
    * - rate table (each channel)
      - 384
      - 8
@@ -1031,8 +1035,8 @@ On the RTL of release 2.0:
      - 4
      - a descriptor ready or a block's first code, 0.56%
 
-In all, 3,970 of the 7,758 flip-flops of synthesis are behind 98 gates.
-Weighted by the share of cycles in which their gates are closed, 48.9% of
+In all, 4,408 of the 8,198 flip-flops of synthesis are behind 106 gates.
+Weighted by the share of cycles in which their gates are closed, 51.6% of
 the flip-flops' clocking is removed on the workload. A FIFO entry's gate
 stays open while the write pointer rests on it, so one entry of each FIFO
 is always clocked.

@@ -58,18 +58,86 @@ Die revision
 Function
 --------
 
-The RTL changed only for the clock gates and the revision. On the locked
-bench all 17 runs pass, the ``bist`` run entering BIST seven times, and
-with a probe that hashes every change of ``dl_valid``, ``dl_data``,
+The clock gates and the revision change no function. On the locked bench
+all 17 runs pass, the ``bist`` run entering BIST seven times, and with a
+probe that hashes every change of ``dl_valid``, ``dl_data``,
 ``bist_done`` and ``bist_fail`` the twelve cases gave the same hashes on
-release 1.2's RTL (at revision 0x20) and on release 2.0's, from a zero
-start and from an all-ones start. The mutant draw catches 27 of 30 and 18
-of 20 (release 1.2: 26 and 18). Survivors 16, 22 and 30 and control
-mutant 97 (1.2's 96) are release 1.2's. Mutant 99, ``step >= 0`` in the
-rate allocator's set-up phase, is new: it only holds a gate open through
-idle cycles, and its proof did not end in time. Release 1.2's survivors 28
-and 109 are no longer drawn. The survivor table of ``tb/README.rst`` is
-release 1.2's and, since ``tb/`` is locked, it was not updated.
+release 1.2's RTL (at revision 0x20) and on the gated RTL of 4669445,
+from a zero start and from an all-ones start.
+
+Three repairs of the RTL followed (e8a988f, 5b910ca), so release 2.0 is
+not cycle for cycle release 1.2:
+
+Dropped lines at full rate
+  Lines of 129 to 137 samples sent back to back at 100 Msps lost whole
+  lines, because the allocator took a closed block only after the
+  quantizer had taken the one before, and the quantizer takes a descriptor
+  only when its block is issued. Each short block was then followed by the
+  allocator's 34 steps on the next full block, 134 + 34 = 168 cycles a
+  line of 129 samples against 156 at 100 Msps. A one-entry descriptor slot
+  (``rtl/desc_slot.sv``, four gates of up to 55 flip-flops each channel)
+  now lets the allocator run ahead by one block.
+
+A LOOP write torn across a rate choice
+  The allocator took the set point one cycle before the gain and the
+  enable, so a write in between gave a rate from neither value. All three
+  fields are now taken in the same step.
+
+The receive word register
+  The control decoder loaded its word register from the receive FIFO in
+  every cycle, so while the FIFO was empty it sampled the slot that
+  ``rx_clk`` was writing. It now loads only when the FIFO is not empty, as
+  a data enable, and the assertion ``word_loaded`` checks that the
+  register changes only after a cycle with a word.
+
+Each has a test that failed on the RTL before its repair (Verilator 5.046,
+the locked bench built on scratch copies of the RTL with one repair taken
+out, case files of ``tests/gen_cases.py`` at e8a988f):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Repair
+     - Test
+     - Without the repair
+   * - descriptor slot
+     - run ``lines``: 40 lines of 129 samples and five rounds of 130 to
+       137 back to back at full rate, registers at reset, then an idle
+       status request; lines accepted and ``lines_dropped`` are exact
+     - ``status packet 1: lines accepted 82, expected 86``, and the
+       lines' packets missing
+   * - LOOP fields in one step
+     - run ``tables``: a LOOP write from 6 receive cycles before to 24
+       after a block's last sample, with the first block of each step held
+       by DRAIN_RATE 0 so that the ledger is its exact length; rate range
+       that of the old and the new value (1 to 4, then 0 to 2)
+     - ``rate 4 outside 0 to 2`` on both channels in the second sweep
+   * - word register enable
+     - assertion ``word_loaded``, every run
+     - ``Assertion failed in fdbaq_tb.dut.u_core.u_ctrl.word_loaded``
+       at 1,335 ns of ``basic``
+
+The first sweep (old 0x00F000, new 0x0087FF) did not meet the torn cycle
+at the phases that its steps gave, so only the second sweep shows the
+repair. With all three repairs the 17 runs pass (``make bench``), and so
+do the four-state run and the million-cycle ledger run. In ``lines`` each
+quantizer took a full block's descriptor 22 to 33 cycles after the short
+block's, and the next one 133 or 134 cycles later, so every line took the
+156 to 166 cycles of its input.
+
+The mutant draw on this RTL (``make mutants`` at 817c27a) catches 26 of
+30 and 18 of 20. The survivors are 3 (bit 9 of the mean magnitude stuck
+at 0 in one of the 31 sigma comparators, whose error the edge encoding of
+the comparators hides unless it adds an edge with other bits than the true
+one; not analysed further), 16 (one data bit of the packer's FIFO entry, release 1.2's), 23
+(channel 1's block buffer drop stuck at 0 where both channels' drops are
+counted, which the bench never makes apart from channel 0's), 31 (the
+block buffer's read-valid register without its reset, set again in the
+first cycle that reads), and control mutants 97 and 99 (release 1.2's 96,
+and 99 of the gated RTL). No better test was written for them in this
+round. The survivor table of ``tb/README.rst`` is release 1.2's and,
+since ``tb/`` is locked, it was not updated.
 
 Builds
 ------
