@@ -22,9 +22,10 @@ Changes
 -------
 
 Clock gates
-  98 ``sg13g2_slgcp_1`` gates through the ``clock_gate`` wrapper in front
-  of 3,970 of the 7,758 flip-flops of synthesis, none serving more than
-  64. On the workload the gates remove 48.9% of the flip-flops' clocking,
+  106 ``sg13g2_slgcp_1`` gates through the ``clock_gate`` wrapper in front
+  of 4,408 of the 8,198 flip-flops of synthesis (run clean-2.0e), none
+  serving more than 64; 98 gates and 3,970 of 7,758 before the descriptor
+  slots. On the workload the gates remove 51.6% of the flip-flops' clocking,
   weighted by the share of cycles in which each is closed
   (``scripts/gate_enables.py``). The groups, enables and open shares are in
   the plan (Clock gates). Every gate is open during ``rst_n`` and one cycle
