@@ -29,8 +29,9 @@ route: cts
 # then stands in for the routed database, and its own file stays the newer, so that make runs
 # it once for each route
 ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
-# an ECO that has not ended in this many seconds counts as failed
-ECO_TIMEOUT ?= 3600
+# an ECO that has not ended in this many seconds counts as failed; with its antenna rounds, each a
+# detailed route of about a quarter hour at eight threads, an hour was too short (run clean-2.0e)
+ECO_TIMEOUT ?= 7200
 eco: route
 	$(MAKE) --no-print-directory $(ECO_ODB)
 
