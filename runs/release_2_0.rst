@@ -532,3 +532,32 @@ change on clean-2.0d's routed database (``flow/eco_extract.tcl`` and
 ``flow/eco.tcl`` through the flow's ``run`` target in a work folder of
 its own): it passed the placement check and went on to reroute its 170
 nets at 08:12 UTC; its end is not recorded here.
+The build folders of clean-2.0d and eco-2.0d were lost before their ends
+were read, so neither result is recorded.
+
+Run clean-2.0e
+--------------
+
+``make signoff NUM_CORES=8`` from a clean clone of 5b910ca, the RTL with
+the descriptor slots, the LOOP step and the receive word enable (Function,
+above), started at 17:33 UTC. Synthesis gave 8,198 flip-flops, 4,408 of
+them behind 106 gates. The tree step built ``clk`` with 3,741 ungated
+flip-flops on 603 leaves and 3,880 gated ones behind 90 gates, and
+``rx_clk`` with 75 on 19 leaves and 528 behind 16 gates::
+
+  clock tree clk: 3741 flops on 603 leaves, 3880 behind 90 gates, 20 SRAM pins, 4 levels and the root above the leaves, 2 trunk buffers, cells sg13g2_buf_4 612 sg13g2_buf_2 247 sg13g2_buf_8 488 sg13g2_buf_16 123
+
+The global route ended with no overflow (19.33% of the tracks) and its
+timing repair at +0.218 ns of setup. The detailed route ended with 0
+violations after 17 iterations. The ECO stage began at 19:38 with setup
++0.797 ns and hold +0.074 ns on its extraction, gave 11 flip-flops a
+clock leaf buffer, sized up 58 drivers and buffered 6 for slew, rerouted
+223 nets with 0 violations, and then ran its antenna rounds on ratios
+10% under the kit's (34 nets, then 5). Each round is a detailed route of
+about 15 minutes at eight threads, and the stage's one-hour limit cut it
+in the second round at 20:38, so the routed database went on unrepaired
+and the GDS step began. The run was stopped there, the ECO stage's
+outputs and the final database removed, and ``make signoff`` started
+again in the same clone at 20:41 with ``ECO_TIMEOUT=7200``, which reran
+the ECO stage from the same routed database (make found every earlier
+stage up to date). The limit is 7,200 s in the flow from d07061e.
