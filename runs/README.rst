@@ -516,3 +516,21 @@ standard-cell utilization of the core, macros included.
      - not run
      -
      - Release 2.0
+   * - clean-2.0e
+     - ``make signoff NUM_CORES=8`` of 5b910ca (descriptor slots, LOOP step, receive word enable), the ECO stage rerun with a 7,200 s limit; sign-off FAIL: 27 passed, clocks (5 pins at 170.37 ps typ), electrical (one SRAM output 67.84 fF) and rebuilt failed
+     - +0.324
+     -
+     - +0.057
+     - 0
+     - 0
+     -
+     - Release 2.0
+   * - ci8
+     - ``.ci/run`` with CI=true and an empty HOME on a clean clone of ecceb71: 10 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0

@@ -561,3 +561,57 @@ outputs and the final database removed, and ``make signoff`` started
 again in the same clone at 20:41 with ``ECO_TIMEOUT=7200``, which reran
 the ECO stage from the same routed database (make found every earlier
 stage up to date). The limit is 7,200 s in the flow from d07061e.
+
+The rerun ECO stage ended at 22:38 after five antenna rounds (34, 5, 2, 1
+and 1 nets on the margin ratios), with 0 nets over the kit's rules::
+
+  eco after: setup 0.811 ns, hold 0.101 ns, slew 69 and capacitance 21 violations
+
+GDS, digest, dry run of the metal-change scripts and views passed. The
+recording sign-off (``signoff run ... -j 8 --record``, 23:00 to 23:31)
+printed::
+
+  figures: bench_rx_msps=100 synth_cells=50057 die_area_um2=6.091e+06 core_area_um2=3.0821e+06 cell_area_um2=9.9015e+05 wire_length_um=4.0339e+06 power_mw=110.47 period_ns=8.333 setup_slack_ns=0.32352 hold_slack_ns=0.056892 timed_endpoints=78125 exceptions=26 excepted_endpoints=18956 max_delays_ns=8.333 multicycles=7 core_power_mw=43.737
+  SIGNOFF FAIL fdbaq_chip (not signed off): 27 passed; failed: clocks, electrical, rebuilt; not applicable: frozen, levels, faults, record
+
+Passed among the 27: bench (17 of 17), coverage, mutants, gatesim (24 of
+24), equiv, crossings, slack (60 of 60, setup +0.324 ns, hold
++0.057 ns), antenna (0 nets), grid, IR drop (0.191% on VDD, 0.164% on
+VSS), DRC (591 rules with density), LVS, routing and the goals (core
+power 43.74 mW against 57, clock power 11.55 mW against 18, die
+6.091 mm2, 100 Msps). The misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Item
+   * - ``clocks``
+     - ``slew/*/typ_1p20V_25C: 170.37 ps (at most 150),
+       u_core.u_chan1.u_alloc.map0_men$_DFF_PN0_/CLK; 5 of 8328 pins
+       over``, in every mode
+   * - ``electrical``
+     - ``capacitance/*/slow_1p08V_125C: 1 pins over; worst
+       u_core.u_chan1.u_bbuf.u_ram.u_macro/A_DOUT[20] 67.84 fF (at most
+       64)``, in every mode
+   * - ``rebuilt``
+     - the committed views are release 1.2's, and the three Liberty views
+       differ from this run's (area 3,623,240 against 3,583,451 um2 and
+       the pin timing); ``views/`` was not updated, since the layout does
+       not pass
+
+The causes of the two layout misses were not analysed in this run: the
+clock pins and the SRAM output were not traced, and whether the antenna
+rounds' diodes or reroutes raised their loads after the ECO stage's
+repairs is not known. The three misses stand in ``signoff/pending`` with
+these figures. Of the project checks, overflow, floorplan (placed and
+final), decap (0.717 nF LOCKED in every database and the GDS), scan
+shift simulation, four-state run, current density of the chip and of the
+bank channels (channel 1's worst 0.320 of the bound) and peak power
+(36.45 mA a rail, 45.56 mA at 1.25 times) passed; the power record,
+breakdown, clock tree record and targets, fill timing, per-layer antenna
+and timing reports had not ended when this record was written, so the
+clock targets were not judged on this layout. ``runs/clean_2_0e.png`` is
+its GDS. ``runs/signoff.csv`` keeps release 1.2's record, since the run
+is no release.

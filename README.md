@@ -11,44 +11,48 @@ The core runs at 120 MHz with ten SRAMs inside a ring of 75 pads.
 
 **Release 2.0 is in progress at HEAD and not yet signed off**
 (`runs/release_2_0.rst`). It is base revision 2, die revision 0x20, with
-the same function, pads, outline and limits as release 1.2 and less core
-power. Release 1.2's core spent 76.54 mW at the workload, 31.85 mW of it
-in the clock trees and 34.56 mW in flip-flops clocked every cycle (run
-clean-1.2c, `runs/power_breakdown_1_2.txt`). Release 2.0 adds 98 clock
-gates in front of 3,970 of the 7,758 flip-flops, trees of the project's
-own for `clk` and `rx_clk` (leaves of at most eight sinks, `buf_2` and
-`buf_4` leaves, equal levels with their loads bounded, no dummy load,
-`flow/build_trees.tcl`), drive-1 flip-flops where release 1.2 had 5,527
-at drive 2, and the ECO stage's antenna rounds in the base.
+the pads, outline and limits of release 1.2, less core power, and three
+repairs of function. Release 1.2's core spent 76.54 mW at the workload,
+31.85 mW of it in the clock trees and 34.56 mW in flip-flops clocked every
+cycle (run clean-1.2c, `runs/power_breakdown_1_2.txt`). Release 2.0 adds
+106 clock gates in front of 4,408 of the 8,198 flip-flops, trees of the
+project's own for `clk` and `rx_clk` (leaves of at most eight sinks,
+`buf_2` and `buf_4` leaves, equal levels with their loads bounded, no
+dummy load, `flow/build_trees.tcl`), drive-1 flip-flops where release 1.2
+had 5,527 at drive 2, and the ECO stage's antenna rounds in the base.
 
-Run clean-2.0a, `make signoff` from a clean clone of c722659, gave a core
-power of 43.43 mW at the workload (goal at most 57.0) with the trees and
-gates at 11.55 mW (goal at most 18.0) and flip-flops at 21.33 mW;
-sign-off passed 28 checks, among them antenna (0 nets), slack (setup
-+0.600 ns, hold +0.051 ns), electrical, DRC, LVS, gatesim and the goals,
-and failed `clocks` on one `dl_clk` flip-flop at 160.7 ps of clock slew
-against 150, and `rebuilt`. The rebuilt views showed that the die had
-grown to 2,472 um with the gates' cells, moving every pad by 4 um; the
-outline is now fixed at release 1.1's 2,468 um (913b9b7), and the ECO
-stage's leaf-buffer bound is tighter for the slew (b431020). Run
-clean-2.0b of 913b9b7 placed the 2,468 um die and passed the floorplan
-check, then stopped in its global route step on a repair buffer out of
-the legalizer's reach above the keep-out, which a8d6602 moves before
-legalizing. Run clean-2.0c of a8d6602 was stopped after its tree step,
-whose estimate had some gates set apart from their buffers; b009cfd puts
-them back (2.117 to 2.477 ns in the tree step's estimate). Run clean-2.0d
-of b009cfd routed with no overflow and no violation, but its ECO stage
-stopped on a placement overlap after legalization (DPL-0033), so it is
-not a release candidate; the ECO stage now frees resized FIRM cells for
-that legalization, and its rerun on that database (run eco-2.0d) passed
-the placement check, with its end not recorded. Open: a clean `make signoff` of the release commit with the 2.0
-views, digest and record committed, and `signoff run --release`. The
-clock tree record's `clk` targets are missed after three attempts and
-listed in `signoff/pending`: insertion 2.575 ns at slow against 2.5
-(clean-2.0a) and skew 0.509 ns at best (trial-2.0d, 0.534 in clean-2.0a)
-against 0.5, so `make clock-targets` fails. HEAD's `make signoff` and CI
-build and check release 2.0. Release 1.2's patch and ECO configuration
-no longer build at HEAD: they are at 64c0d5b.
+Release 2.0's function differs from release 1.2's (Luapula-FDBAQ
+integration, Revisions and spare cells). A one-entry descriptor slot in
+each channel lets the rate allocator work a block ahead of the quantizer,
+so lines of 129 to 137 samples sent back to back at 100 Msps are no
+longer dropped (they lost 4 of 86 lines in the bench run `lines` without
+it). A rate choice takes the set point, gain and enable of LOOP in one
+step, so a LOOP write can no longer give a rate from neither value. The
+control decoder loads a receive word only when the FIFO holds one, which
+the assertion `word_loaded` checks. Each repair has a test that failed
+without it (`runs/release_2_0.rst`, Function).
+
+Run clean-2.0e, `make signoff NUM_CORES=8` from a clean clone of 5b910ca
+with its ECO stage rerun under a 7,200 s limit (the flow's limit since
+d07061e), routed with no overflow and no violation and ended at SIGNOFF
+FAIL with 27 checks passing: slack (setup +0.324 ns, hold +0.057 ns),
+antenna (0 nets), bench, gatesim, equivalence, crossings, IR drop (0.191%
+on VDD), DRC, LVS and the goals (core power 43.74 mW against 57, clock
+power 11.55 mW against 18). It failed `clocks` (5 of 8,328 clock pins at
+up to 170.37 ps at typical against 150), `electrical` (one SRAM output
+at 67.84 fF against 64) and `rebuilt` (`views/` holds release 1.2's
+views). These stand in `signoff/pending`, so release 2.0 is not signed
+off.
+
+The clock tree record's `clk` targets stand in `signoff/pending` after
+three attempts (insertion at most 2.5 ns and skew at most 0.5 ns at slow,
+2.575 ns and 0.534 ns in clean-2.0a; not judged on clean-2.0e), so
+`make clock-targets` fails. Open: the repair of the clock pin slew and the
+SRAM output load, then the release commit with the 2.0 views, digest and
+record, `signoff run --release` on it and a clean `make signoff` of it.
+The targets table below still gives release 1.2's figures. Release
+1.2's patch, ECO configuration and scripts no longer build at HEAD: they
+are kept in `eco/release_1_2/` and run at 64c0d5b.
 
 **Release 1.2** (`runs/release_1_2.rst`) is a metal-only revision of
 release 1.1. Read per layer, with a diode counted only from the metal that
