@@ -534,3 +534,12 @@ standard-cell utilization of the core, macros included.
      -
      -
      - Release 2.0
+   * - ci9
+     - ``.ci/run`` with CI=true and an empty HOME on a clean clone of 7fd6d6a: 10 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0
