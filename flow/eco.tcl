@@ -55,9 +55,9 @@ remove_fillers
 proc connections {net} {
   return [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
 }
-set before {}
+set ::before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set ::before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set joined {}
 foreach net [$block getNets] {
@@ -170,9 +170,28 @@ proc size_up_drivers {} {
 # The stage sees the slow corner only, and a clock pin's slew at typical is 0.70 to 0.77 of its
 # slew at slow on sign-off's extraction: a dl_clk flop at 0.2105 ns at slow, under the old bound
 # of 0.21, read 160.7 ps at typical (run clean-2.0a). The bound is 0.19 ns, 150 ps over 0.77
+proc leaf_buffer {inst} {
+  set block [ord::get_db_block]
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_leaf_$::leaf_buffers]
+  set leaf [odb::dbNet_create $block eco_clock_leaf_net_$::leaf_buffers]
+  incr ::leaf_buffers
+  $leaf setSigType CLOCK
+  $net setDoNotTouch 0
+  $pin disconnect
+  $pin connect $leaf
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  $net setDoNotTouch 1
+  $leaf setDoNotTouch 1
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+set ::leaf_buffers 0
 proc leaf_buffers {} {
   set block [ord::get_db_block]
-  set count 0
   set slow {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -183,59 +202,187 @@ proc leaf_buffers {} {
     }
   }
   foreach inst $slow {
-    set pin [$inst findITerm CLK]
-    set net [$pin getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_leaf_$count]
-    set leaf [odb::dbNet_create $block eco_clock_leaf_net_$count]
-    $leaf setSigType CLOCK
-    $net setDoNotTouch 0
-    $pin disconnect
-    $pin connect $leaf
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
-    $net setDoNotTouch 1
-    $leaf setDoNotTouch 1
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    incr count
+    leaf_buffer $inst
   }
-  puts "eco: $count flops given a clock leaf buffer"
+  puts "eco: [llength $slow] flops given a clock leaf buffer"
+}
+
+# An SRAM output drives the registers beside the macro and the antenna cells that the floorplan
+# put beside each gate that it drives. One such net, u_chan1's block buffer A_DOUT[20], came to
+# 67.84 fF at slow against the SRAM views' limit of 64 fF, before and after this stage, which
+# repaired no macro output (run clean-2.0e). A macro output whose net reaches 90% of that limit at
+# slow gets a buffer beside its pin, and the buffer drives the net's loads. Its read path had
+# 2.5 ns of setup slack at slow there
+set ::macro_output_limit 0.064e-12
+proc buffer_macro_outputs {} {
+  set block [ord::get_db_block]
+  set scene [sta::find_scene slow]
+  if {$scene eq "NULL" || $scene eq ""} {
+    utl::error FLW 951 "eco: no slow corner to judge the macro outputs"
+  }
+  set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+  set row [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row yMax] - [$row yMin]}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set macro [$inst getBBox]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set name "[$inst getName]/[[$term getMTerm] getName]"
+      set load [sta::Net_capacitance [get_nets -of_objects [get_pins $name]] $scene max]
+      if {$load <= 0.9 * $::macro_output_limit} continue
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_macro_buffer_$count]
+      set output [odb::dbNet_create $block eco_macro_net_$count]
+      $output setSigType SIGNAL
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          $other disconnect
+          $other connect $output
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setDoNotTouch 1
+      # in the first row beyond the halo on the pin's side
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {([$box yMin] + [$box yMax]) / 2 < ([$macro yMin] + [$macro yMax]) / 2} {
+        set y [expr {[$macro yMin] - $halo - $row_height}]
+      } else {
+        set y [expr {[$macro yMax] + $halo}]
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "eco: $name at [format %.2f [expr {1e15 * $load}]] fF at slow gets buffer eco_macro_buffer_$count"
+      incr count
+    }
+  }
+  puts "eco: $count macro outputs buffered"
 }
 
 global_route -start_incremental
 leaf_buffers
+buffer_macro_outputs
 size_up_drivers
 repair_timing -setup -skip_pin_swap -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -skip_pin_swap -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 size_up_drivers
-# only new and resized cells move in legalization: the others are locked around it
-set locked {}
-foreach inst [$block getInsts] {
+# Only new and resized cells, and the cells near them, move in legalization: the others are
+# locked around it. With every other cell locked, a register beside an SRAM that was sized up
+# found no room in its full row and the legalizer put it 575 um away, 340 um from its clock leaf
+# buffer, whose clock pin then read 170.37 ps at typical against sign-off's 150 (run clean-2.0e).
+# Cells within about 40 um of a new or resized one may now shift to make room beside it
+set ::near_bin [ord::microns_to_dbu 20]
+proc changed {inst} {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  return [expr {![dict exists $::before $name] || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]}]
 }
-# A new or resized cell that placement left FIRM (the SRAM register rows) may move here too: a
-# flip-flop sized to drive 2 in its FIRM place grew into a locked hold buffer, neither could move,
-# and the placement check stopped the stage (DPL-0033, run clean-2.0d)
-set firm {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "FIRM" && !([dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
+proc legalize {} {
+  set block [ord::get_db_block]
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {[changed $inst] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+      lassign [$inst getLocation] x y
+      dict set bins [expr {$x / $::near_bin}],[expr {$y / $::near_bin}] 1
+    }
+  }
+  set locked {}
+  set near 0
+  foreach inst [$block getInsts] {
+    if {[changed $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    set bx [expr {$x / $::near_bin}]
+    set by [expr {$y / $::near_bin}]
+    set close 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} {
+          set close 1
+        }
+      }
+    }
+    if {$close} {
+      incr near
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # A new or resized cell that placement left FIRM (the SRAM register rows) may move here too: a
+  # flip-flop sized to drive 2 in its FIRM place grew into a locked hold buffer, neither could move,
+  # and the placement check stopped the stage (DPL-0033, run clean-2.0d)
+  set firm {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [changed $inst]} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+  }
+  puts "eco: legalizing with [llength $locked] cells locked and $near near a changed cell free to shift"
+  detailed_placement
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
-    lappend firm $inst
   }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
+  # how far the cells that were there before moved
+  set worst 0
+  set far 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} continue
+    lassign [dict get $::before $name] master x0 y0
+    lassign [$inst getLocation] x y
+    set moved [expr {abs($x - $x0) + abs($y - $y0)}]
+    set worst [expr {max($worst, $moved)}]
+    if {$moved > [ord::microns_to_dbu 20]} {
+      incr far
+    }
+  }
+  puts "eco: cells that were placed before moved up to [format %.1f [ord::dbu_to_microns $worst]] um, $far of them over 20 um"
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# A register that legalization still took far from its clock leaf gets a leaf buffer of its own
+# beside its new place, and hold is repaired again for it
+proc far_clock_pins {} {
+  set block [ord::get_db_block]
+  set far {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set pin [$inst findITerm CLK]
+    if {![dict exists $::before $name] || $pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "CLOCK"} continue
+    lassign [dict get $::before $name] master x0 y0
+    lassign [$inst getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) <= [ord::microns_to_dbu 20]} continue
+    foreach other [[$pin getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [[$other getInst] getLocation] dx dy
+        if {abs($x - $dx) + abs($y - $dy) > [ord::microns_to_dbu 150]} {
+          lappend far $inst
+        }
+      }
+    }
+  }
+  return $far
 }
-foreach inst $firm {
-  $inst setPlacementStatus FIRM
+
+legalize
+set far [far_clock_pins]
+if {[llength $far] > 0} {
+  foreach inst $far {
+    puts "eco: [$inst getName] was moved over 150 um from its clock driver and gets a leaf buffer"
+    leaf_buffer $inst
+  }
+  repair_timing -hold -skip_pin_swap -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  legalize
+  # sign-off's clock slew check judges what is left
+  set left [llength [far_clock_pins]]
+  if {$left > 0} {
+    puts "eco: warning: $left registers are still over 150 um from their clock drivers"
+  }
 }
 check_placement -verbose
 
@@ -244,7 +391,7 @@ set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+  if {![dict exists $::before $name] || [dict get $::before $name] ne $now} {
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
