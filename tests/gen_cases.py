@@ -985,8 +985,34 @@ def bist():
         c.line(640, c.jitter(profile))
         c.line(640, c.jitter(profile))
         c.idle_status(STATUS_IDLE | STATUS_DRAINED | STATUS_NO_DROPS)
+    reset_into_bist(c, profile, (2, 3))
     c.check_exact()
     return c
+
+
+def reset_into_bist(c, profile, gaps):
+    """Memory BIST that starts inside a core pipeline reset.
+
+    bist_en rises with a word sent `gap` receive cycles after the SOFT_RESET
+    word. On the RTL the reset reaches the core one cycle before BIST takes
+    hold at gap 2 and two cycles before at gap 3, and from 0 to 4 the reset
+    is still running when BIST starts, so both gaps keep a cycle either side.
+    The reset then ends with BIST, and its cause 1 packet follows the cause 4
+    packet. The word itself meets BIST and is dropped.
+    """
+    for gap in gaps:
+        c.quiet()
+        c.word(model.soft_reset_word(core=True))
+        c.send((1, 0xF0000000 | gap), gap)
+        c.op(OP_BIST, 0, 10)
+        statuses = len(c.core.statuses)
+        c.core.bist()
+        c.collect(len(c.core.blocks), statuses)
+        c.statuses[-2:] = [c.statuses[-1], c.statuses[-2]]
+        c.clear_queue()
+    c.quiet()
+    c.line(640, c.jitter(profile))
+    c.idle_status(STATUS_IDLE | STATUS_DRAINED | STATUS_NO_DROPS)
 
 
 def workload():
