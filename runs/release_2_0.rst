@@ -140,6 +140,29 @@ and 99 of the gated RTL). No better test was written for them in this
 round. The survivor table of ``tb/README.rst`` is release 1.2's and,
 since ``tb/`` is locked, it was not updated.
 
+A new last section of ``bist`` sends a core pipeline reset and raises
+``bist_en`` with a word 2 and 3 receive cycles later, so that BIST takes
+hold one and two cycles into the reset, and the cause 1 packet must then
+follow the cause 4 packet. It kills control mutant 97, whose cause 1
+packet is built before BIST holds the downlink and leaves first
+(``MISMATCH bist: status packet 4: cause 1, expected 4``).
+``make mutants`` at ceaa9fd caught 26 of 30, with 2 more proved
+equivalent, and 19 of 20. The other five survivors change nothing at the
+pins, and scratch copies of the RTL with each of them passed all twelve
+runs. Mutant 3 turns off ``above[1]`` only for a mean of 512 to 518,
+whose sigma 27 already has bit 0 set, so none of the 2,048 inputs
+changes the sigma. Mutant 16 needs four words in the packer FIFO, or
+three and one arriving, but data words come at least three codes apart
+and each waits at most three cycles for its bank, so the FIFO never
+holds more than three. Mutant 23 needs channel 1's block buffer to drop
+a sample alone, but both buffers take the same writes and neither
+quantizer ever stalls on a code, so their drops agree in every cycle
+(270 each in ``stall``). Mutant 31 removes the reset of a register that
+copies one the reset clears, so it still clears at the first of the
+reset's four or more edges, while its only reader is held. Mutant 99
+also opens the allocator's gates in the idle step, where no gated
+register loads.
+
 Builds
 ------
 
