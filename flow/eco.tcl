@@ -269,23 +269,28 @@ size_up_drivers
 repair_timing -setup -skip_pin_swap -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -skip_pin_swap -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 size_up_drivers
-# Only new and resized cells, and the cells near them, move in legalization: the others are
-# locked around it. With every other cell locked, a register beside an SRAM that was sized up
-# found no room in its full row and the legalizer put it 575 um away, 340 um from its clock leaf
-# buffer, whose clock pin then read 170.37 ps at typical against sign-off's 150 (run clean-2.0e).
-# Cells within about 40 um of a new or resized one may now shift to make room beside it
-set ::near_bin [ord::microns_to_dbu 20]
+# Only new and resized cells move in legalization: the others are locked around it. The rows
+# beside the SRAMs are full, so a cell that grew there went far: a register sized up was put
+# 575 um away, 340 um from its clock leaf buffer, whose clock pin then read 170.37 ps at typical
+# against sign-off's 150 (run clean-2.0e). Unlocking every cell within 40 um of a change instead
+# pushed 166 cells over 20 um, antenna diodes as far as 291 um, and left the incremental global
+# route congested, so that the first antenna round stopped (DRT-0352, run eco-2.0f). Only the
+# logic cells in the same or the next row and within 12 um of a macro output buffer or of a
+# resized register beside an SRAM may now shift, so that these stay by their pins
 proc changed {inst} {
   set name [$inst getName]
   return [expr {![dict exists $::before $name] || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]}]
 }
 proc legalize {} {
   set block [ord::get_db_block]
-  set bins {}
+  set row [[lindex [$block getRows] 0] getBBox]
+  set reach_y [expr {[$row yMax] - [$row yMin]}]
+  set reach_x [ord::microns_to_dbu 12]
+  set anchors {}
   foreach inst [$block getInsts] {
-    if {[changed $inst] && [$inst getPlacementStatus] in {PLACED FIRM}} {
-      lassign [$inst getLocation] x y
-      dict set bins [expr {$x / $::near_bin}],[expr {$y / $::near_bin}] 1
+    if {[string match eco_macro_buffer_* [$inst getName]]
+        || ([changed $inst] && [$inst getPlacementStatus] eq "FIRM")} {
+      lappend anchors [$inst getLocation]
     }
   }
   set locked {}
@@ -293,13 +298,13 @@ proc legalize {} {
   foreach inst [$block getInsts] {
     if {[changed $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
     lassign [$inst getLocation] x y
-    set bx [expr {$x / $::near_bin}]
-    set by [expr {$y / $::near_bin}]
     set close 0
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        if {[dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      foreach anchor $anchors {
+        lassign $anchor ax ay
+        if {abs($x - $ax) <= $reach_x && abs($y - $ay) <= $reach_y} {
           set close 1
+          break
         }
       }
     }
@@ -320,7 +325,7 @@ proc legalize {} {
       lappend firm $inst
     }
   }
-  puts "eco: legalizing with [llength $locked] cells locked and $near near a changed cell free to shift"
+  puts "eco: legalizing with [llength $locked] cells locked and $near beside [llength $anchors] macro buffers and registers free to shift"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
