@@ -543,3 +543,12 @@ standard-cell utilization of the core, macros included.
      -
      -
      - Release 2.0
+   * - eco-2.0f
+     - the ECO stage of 702c128 on clean-2.0e's routed database: SRAM outputs buffered, cells within 40 um of a change freed in legalization; 166 cells moved over 20 um, congested incremental route, stopped in its first antenna round (DRT-0352)
+     -
+     -
+     -
+     - congested
+     - not run
+     -
+     - Release 2.0

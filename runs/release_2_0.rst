@@ -624,17 +624,73 @@ power 43.74 mW against 57, clock power 11.55 mW against 18, die
        the pin timing); ``views/`` was not updated, since the layout does
        not pass
 
-The causes of the two layout misses were not analysed in this run: the
-clock pins and the SRAM output were not traced, and whether the antenna
-rounds' diodes or reroutes raised their loads after the ECO stage's
-repairs is not known. The three misses stand in ``signoff/pending`` with
-these figures. Of the project checks, overflow, floorplan (placed and
+The three misses stand in ``signoff/pending`` with these figures. Of the
+project checks, overflow, floorplan (placed and
 final), decap (0.717 nF LOCKED in every database and the GDS), scan
 shift simulation, four-state run, current density of the chip and of the
 bank channels (channel 1's worst 0.320 of the bound) and peak power
 (36.45 mA a rail, 45.56 mA at 1.25 times) passed; the power record,
 breakdown, clock tree record and targets, fill timing, per-layer antenna
-and timing reports had not ended when this record was written, so the
-clock targets were not judged on this layout. ``runs/clean_2_0e.png`` is
-its GDS. ``runs/signoff.csv`` keeps release 1.2's record, since the run
-is no release.
+and timing reports had not ended when this record was written. Later in
+the same run the power record, breakdown, clock tree record and fill
+timing passed, and the clock targets failed::
+
+  FAIL insertion: clk reaches its 7621 flops in 2.003 to 2.539 ns at slow_1p08V_125C (at most 2.5)
+  FAIL skew: clk skew 0.536 ns over its 7621 flops, gated ones included, at slow_1p08V_125C (at most 0.5)
+  FAIL slew: worst clock pin slew 170.4 ps (clk, flops) at typ_1p20V_25C (at most 150)
+  PASS tree_power: the clock trees take 11.520 mW at typ_1p20V_25C on the workload activity (at most 18)
+
+The latest ``clk`` flip-flops are behind the downlink FIFO's gate
+``g_entry[1].g_part[1]`` (2.230 to 2.539 ns). With the fill extracted,
+slow setup was +1.085 ns on the core's paths in func and +0.778 ns in
+shift, and fast hold +0.101 ns. The per-layer antenna run and the timing
+reports were stopped with the session and have no result.
+``runs/clean_2_0e.png`` is its GDS. ``runs/signoff.csv`` keeps release
+1.2's record, since the run is no release.
+
+Both layout misses were traced afterwards on this run's databases. The
+five slow clock pins are the eight flip-flops of one leaf net,
+``clktree_clk_leaf_166_net`` (a ``sg13g2_buf_4``, 0.13 pF). One of them,
+``map0_men``, is an SRAM register that placement fixed beside its pin at
+(550, 1538). The ECO stage sized it up to ``sg13g2_sdfrbpq_2`` and, with
+every other cell locked and the rows beside the SRAM full, legalization
+put it at (778, 1191), 575 um away and 340 um from its leaf buffer. The
+long leaf wire slowed all eight pins. The SRAM output
+``u_chan1.u_bbuf`` ``A_DOUT[20]`` drives two registers within 100 um of
+its pin and two antenna cells that the floorplan put beside them, at
+(606, 1527) and (741, 1561), so its route is 290 um long. It had
+67.5 fF at slow before the ECO stage as well as after, and the stage
+repaired no macro output. Setup on its read path was +2.53 ns at slow.
+
+Run eco-2.0f
+------------
+
+The ECO stage of 702c128 on a copy of clean-2.0e's routed database, in a
+clone whose earlier stages make found up to date, started at 00:45 UTC.
+The stage now buffers each SRAM output whose net reaches 90% of the
+64 fF limit at slow, frees every cell within about 40 um of a new or
+resized one in legalization, and gives a register that legalization
+still moves over 150 um from its clock driver a leaf buffer of its own::
+
+  eco: u_core.u_chan1.u_alloc.u_map0.u_macro/A_DOUT[25] at 66.53 fF at slow gets buffer eco_macro_buffer_0
+  eco: u_core.u_chan1.u_bbuf.u_ram.u_macro/A_DOUT[20] at 67.51 fF at slow gets buffer eco_macro_buffer_1
+  eco: legalizing with 44544 cells locked and 6941 near a changed cell free to shift
+  eco: cells that were placed before moved up to 291.1 um, 166 of them over 20 um
+  eco: 1011 nets to route again
+
+``map0_men`` stayed in place and both buffers were placed within 60 um of
+their pins, but the freed cells that the legalizer took last, mostly
+antenna cells from the channel between ``u_map0`` and ``u_bbuf``, went up
+to 291 um, some above the SRAM. The incremental global route ended with
+congestion (``GRT-0115``, with the tree's rule dropped on five SRAM clock
+nets). The detailed route cleared it (586 violations, then 0), but the
+first antenna round's 94 diodes were routed again by the global router
+without that allowance, and the detailed router refused its guides::
+
+  [ERROR DRT-0352] Input route guides are congested.
+
+The stage failed at 01:55 and the routed database went on unrepaired; the
+run was stopped during sign-off. In a478ace only the logic cells in the
+same or the next row and within 12 um of a macro output buffer or of a
+resized register beside an SRAM are freed, antenna cells never, and the
+leaf buffer for a register moved far stays as the fallback.
