@@ -468,8 +468,11 @@ foreach net [$block getNets] {
 # (run seventh-pass), and three rounds left 2 of 27 over the kit's ratio (27, 5, 2 and 2 nets
 # before each round and after the last, run trial-2.0d), so up to five rounds, each with a
 # further route; the loop ends at the first clean check
+# The incremental route above may end congested near the SRAMs, which the detailed route then
+# clears. The diodes' own global route gets the same allowance, since without it the detailed
+# router refused its congested guides and the stage failed (DRT-0352, runs eco-2.0f and eco-2.0g)
 for {set round 1} {$round <= 5 && [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_margin.log] > 0} {incr round} {
-  if {![repair_antennas]} break
+  if {![repair_antennas -allow_congestion]} break
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
 }
 foreach entry $antenna_rules {
