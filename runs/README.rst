@@ -552,3 +552,12 @@ standard-cell utilization of the core, macros included.
      - not run
      -
      - Release 2.0
+   * - eco-2.0g
+     - the ECO stage of a478ace on clean-2.0e's routed database: 23 cells freed beside the two SRAM output buffers and two resized registers, 35 moved over 20 um, 260 nets rerouted; congested incremental route cleared by the detailed route, stopped in its first antenna round (DRT-0352)
+     -
+     -
+     -
+     - congested
+     - 0 before the antenna round
+     -
+     - Release 2.0

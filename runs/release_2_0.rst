@@ -694,3 +694,22 @@ run was stopped during sign-off. In a478ace only the logic cells in the
 same or the next row and within 12 um of a macro output buffer or of a
 resized register beside an SRAM are freed, antenna cells never, and the
 leaf buffer for a register moved far stays as the fallback.
+
+Run eco-2.0g
+------------
+
+The ECO stage of a478ace on the same copy, from 01:57 UTC. It buffered the
+same two SRAM outputs and freed 23 cells beside its four anchors (the two
+buffers and two resized SRAM registers)::
+
+  eco: legalizing with 51462 cells locked and 23 beside 4 macro buffers and registers free to shift
+  eco: cells that were placed before moved up to 270.8 um, 35 of them over 20 um
+  eco: 260 nets to route again
+
+No register ended over 150 um from its clock driver, so no leaf buffer
+was added after legalization. The incremental global route again ended
+congested (``GRT-0115``); the detailed route went from 1,211 violations to
+0 in five iterations, and the first antenna round stopped as in eco-2.0f
+with ``DRT-0352``. ``repair_antennas`` takes the same ``-allow_congestion``
+as the incremental route before it from c74039e. The run was stopped in
+its GDS step.
