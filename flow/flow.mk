@@ -30,8 +30,9 @@ route: cts
 # it once for each route
 ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
 # an ECO that has not ended in this many seconds counts as failed; with its antenna rounds, each a
-# detailed route of about a quarter hour at eight threads, an hour was too short (run clean-2.0e)
-ECO_TIMEOUT ?= 7200
+# detailed route of about a quarter hour at eight threads, an hour was too short (run clean-2.0e),
+# and a first round through a congested incremental route took 26 minutes (run eco-2.0h)
+ECO_TIMEOUT ?= 10800
 eco: route
 	$(MAKE) --no-print-directory $(ECO_ODB)
 
