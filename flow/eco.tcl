@@ -269,14 +269,24 @@ size_up_drivers
 repair_timing -setup -skip_pin_swap -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -skip_pin_swap -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 size_up_drivers
+
+# global_connect skips a kept cell, and sign-off found both macro output buffers with their
+# supply pins on no net (run eco-2.0h)
+foreach inst [$block getInsts] {
+  if {[string match eco_macro_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 # Only new and resized cells move in legalization: the others are locked around it. The rows
 # beside the SRAMs are full, so a cell that grew there went far: a register sized up was put
 # 575 um away, 340 um from its clock leaf buffer, whose clock pin then read 170.37 ps at typical
 # against sign-off's 150 (run clean-2.0e). Unlocking every cell within 40 um of a change instead
 # pushed 166 cells over 20 um, antenna diodes as far as 291 um, and left the incremental global
-# route congested, so that the first antenna round stopped (DRT-0352, run eco-2.0f). Only the
-# logic cells in the same or the next row and within 12 um of a macro output buffer or of a
-# resized register beside an SRAM may now shift, so that these stay by their pins
+# route congested, so that the first antenna round stopped (DRT-0352, run eco-2.0f). Freeing
+# the logic cells in the same or the next row and within 12 um of the resized SRAM registers too
+# sent a buffer on an SRAM's write enable 200 um off, and that pin's slew to 0.92 ns at slow
+# (run eco-2.0h). Only those beside a macro output buffer may shift now, and a resized register
+# that goes far gets its leaf buffer below
 proc changed {inst} {
   set name [$inst getName]
   return [expr {![dict exists $::before $name] || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]}]
@@ -288,8 +298,7 @@ proc legalize {} {
   set reach_x [ord::microns_to_dbu 12]
   set anchors {}
   foreach inst [$block getInsts] {
-    if {[string match eco_macro_buffer_* [$inst getName]]
-        || ([changed $inst] && [$inst getPlacementStatus] eq "FIRM")} {
+    if {[string match eco_macro_buffer_* [$inst getName]]} {
       lappend anchors [$inst getLocation]
     }
   }
@@ -325,7 +334,7 @@ proc legalize {} {
       lappend firm $inst
     }
   }
-  puts "eco: legalizing with [llength $locked] cells locked and $near beside [llength $anchors] macro buffers and registers free to shift"
+  puts "eco: legalizing with [llength $locked] cells locked and $near beside [llength $anchors] macro output buffers free to shift"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
