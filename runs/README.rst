@@ -561,3 +561,12 @@ standard-cell utilization of the core, macros included.
      - 0 before the antenna round
      -
      - Release 2.0
+   * - eco-2.0h
+     - the ECO stage of c74039e (antenna rounds with -allow_congestion) on clean-2.0e's routed database, then ``make signoff NUM_CORES=8``; sign-off FAIL: 25 passed, grid (two SRAM output buffers off the supply nets), ir (no figure), electrical (A_WEN 0.92 ns at slow), rebuilt open; clock slew and SRAM output load mended
+     - +0.193
+     -
+     - +0.054
+     - congested, cleared
+     - 0
+     - 61.2%
+     - Release 2.0

@@ -713,3 +713,69 @@ congested (``GRT-0115``); the detailed route went from 1,211 violations to
 with ``DRT-0352``. ``repair_antennas`` takes the same ``-allow_congestion``
 as the incremental route before it from c74039e. The run was stopped in
 its GDS step.
+
+Run eco-2.0h
+------------
+
+The ECO stage of c74039e on the same copy, from 02:29 UTC, followed by
+``make signoff NUM_CORES=8`` in the same clone, which found the ECO stage
+up to date and went on from the GDS step. The stage's legalization and
+route were as in eco-2.0g (260 nets), and its three antenna rounds (36, 3
+and 5 nets on the margin ratios, 70, 18 and 9 diodes) ended with 0 nets
+over the kit's rules at 03:40, 71 minutes after it began::
+
+  eco after: setup 0.811 ns, hold 0.093 ns, slew 61 and capacitance 20 violations
+
+The make process above the stage was stopped at 03:25 with the stage left
+running, for fear that its two-hour limit would cut the later rounds; the
+database was then copied on as the flow's recipe does. The stage ended
+well within the limit, which is 10,800 s in the flow from 34aa898.
+
+GDS, digest, dry run and views passed, and the recording sign-off
+printed::
+
+  figures: bench_rx_msps=100 synth_cells=50057 die_area_um2=6.091e+06 core_area_um2=3.0821e+06 cell_area_um2=9.9017e+05 wire_length_um=4.0356e+06 power_mw=110.46 period_ns=8.333 setup_slack_ns=0.19321 hold_slack_ns=0.054434 timed_endpoints=78128 exceptions=26 excepted_endpoints=18962 max_delays_ns=8.333 multicycles=7 core_power_mw=43.728
+  SIGNOFF FAIL fdbaq_chip (not signed off): 25 passed; failed: grid, ir, clocks, electrical; open: rebuilt; not applicable: frozen, levels, faults, record
+
+Both misses of clean-2.0e are gone: the worst clock pin reads 129.69 ps
+at typical, and no pin is over its capacitance limit. The sign-off's
+only complaint in ``clocks`` is the pending row that no longer fails, and
+the new bench section of ``bist`` passed in the bench and at gate level
+(gatesim 24 of 24). The new misses come from the stage's own changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Item and cause
+   * - ``grid``
+     - ``pins: 4 supply pins are on no net of their kind``, the two SRAM
+       output buffers, which the stage kept from repair and which
+       ``global_connect`` then skipped
+   * - ``ir``
+     - error: ``the current of eco_macro_buffer_1, eco_macro_buffer_0
+       cannot be counted, since their supply pins are on no supply
+       net``, so there is no drop figure for this layout
+   * - ``electrical``
+     - ``slew/*/slow_1p08V_125C: u_core.u_chan1.u_alloc.u_map0.u_macro/A_WEN
+       0.9221 ns (at most 0.5952)``, 0.545 ns against 0.476 at typical.
+       The register ``map_wen`` drives the pin and a ``sg13g2_buf_4``,
+       ``place19599``, that legalization took from (570, 1538) to
+       (769, 1557) when it freed the cells beside the resized
+       ``map0_men``
+
+Setup is +0.193 ns at slow on the downlink output ``dl_data[10]``
+(+0.324 ns in clean-2.0e), +1.095 ns inside the core; hold +0.054 ns at
+fast. Mutants caught 26 of 30 and 19 of 20. The project checks' floorplan
+check of the final database failed on the same four supply pins, and the
+current-density checks and the power record could not run without the
+drop analysis; overflow, placed floorplan, decap, scan shift, four-state
+run, peak power and power breakdown passed. ``runs/eco_2_0h.png`` is its
+GDS.
+
+From ba607f1 the stage frees cells only beside the SRAM output buffers,
+so that a resized SRAM register that lands far gets its leaf buffer
+instead, and releases the buffers before ``global_connect``. That stage
+(run eco-2.0i) was started on another copy of clean-2.0e's routed
+database at 04:34 and had not ended when this record was written.

@@ -32,27 +32,38 @@ control decoder loads a receive word only when the FIFO holds one, which
 the assertion `word_loaded` checks. Each repair has a test that failed
 without it (`runs/release_2_0.rst`, Function).
 
-Run clean-2.0e, `make signoff NUM_CORES=8` from a clean clone of 5b910ca
-with its ECO stage rerun under a 7,200 s limit (the flow's limit since
-d07061e), routed with no overflow and no violation and ended at SIGNOFF
-FAIL with 27 checks passing: slack (setup +0.324 ns, hold +0.057 ns),
-antenna (0 nets), bench, gatesim, equivalence, crossings, IR drop (0.191%
-on VDD), DRC, LVS and the goals (core power 43.74 mW against 57, clock
-power 11.55 mW against 18). It failed `clocks` (5 of 8,328 clock pins at
-up to 170.37 ps at typical against 150), `electrical` (one SRAM output
-at 67.84 fF against 64) and `rebuilt` (`views/` holds release 1.2's
-views). These stand in `signoff/pending`, so release 2.0 is not signed
-off.
+Run clean-2.0e, `make signoff NUM_CORES=8` from a clean clone of 5b910ca,
+routed with no overflow and no violation and ended at SIGNOFF FAIL with 27
+checks passing (setup +0.324 ns, hold +0.057 ns, antenna 0 nets, IR drop
+0.191% on VDD, DRC, LVS, core power 43.74 mW against 57 and clock power
+11.55 mW against 18). It failed on clock pin slew (170.37 ps at typical
+against 150, a register beside an SRAM that the ECO stage sized up and
+moved 575 um), on one SRAM output's load (67.84 fF against 64) and on
+`rebuilt`. The ECO stage now buffers SRAM outputs near their limit and
+gives a register moved far from its clock leaf a leaf buffer of its own.
+
+Run eco-2.0h, that ECO stage on clean-2.0e's routed database and the rest
+of `make signoff` after it, mended both: the worst clock pin is at
+129.69 ps and no pin is over its capacitance limit. It ended at SIGNOFF
+FAIL with 25 checks passing (setup +0.193 ns on a downlink output, hold
++0.054 ns, antenna 0 nets, DRC, LVS, gatesim, mutants 26 of 30 and 19 of
+20, core power 43.73 mW). Its own changes brought three misses: both SRAM
+output buffers were left off the supply nets (`grid`, and so no IR-drop
+figure), and a buffer on an SRAM write enable that its legalization moved
+200 um gave that pin 0.92 ns of slew at slow against 0.595 (`electrical`).
+These stand in `signoff/pending`, with `rebuilt` (`views/` holds release
+1.2's views), so release 2.0 is not signed off. The stage of ba607f1
+mends both causes; its run (eco-2.0i) had not ended when this was written.
 
 The clock tree record's `clk` targets stand in `signoff/pending` after
 three attempts (insertion at most 2.5 ns and skew at most 0.5 ns at slow,
-2.575 ns and 0.534 ns in clean-2.0a; not judged on clean-2.0e), so
-`make clock-targets` fails. Open: the repair of the clock pin slew and the
-SRAM output load, then the release commit with the 2.0 views, digest and
-record, `signoff run --release` on it and a clean `make signoff` of it.
-The targets table below still gives release 1.2's figures. Release
-1.2's patch, ECO configuration and scripts no longer build at HEAD: they
-are kept in `eco/release_1_2/` and run at 64c0d5b.
+2.539 ns and 0.536 ns in clean-2.0e), so `make clock-targets` fails. Open:
+a sign-off pass of the ECO stage of ba607f1, then the release commit with
+the 2.0 views, digest and record, `signoff run --release` on it and a
+clean `make signoff` of it. The targets table below still gives release
+1.2's figures; release 2.0's are in `runs/release_2_0.rst`. Release 1.2's
+patch, ECO configuration and scripts no longer build at HEAD: they are
+kept in `eco/release_1_2/` and run at 64c0d5b.
 
 **Release 1.2** (`runs/release_1_2.rst`) is a metal-only revision of
 release 1.1. Read per layer, with a diode counted only from the metal that
