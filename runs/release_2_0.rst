@@ -771,8 +771,18 @@ fast. Mutants caught 26 of 30 and 19 of 20. The project checks' floorplan
 check of the final database failed on the same four supply pins, and the
 current-density checks and the power record could not run without the
 drop analysis; overflow, placed floorplan, decap, scan shift, four-state
-run, peak power and power breakdown passed. ``runs/eco_2_0h.png`` is its
-GDS.
+run, peak power and power breakdown passed. The clock targets::
+
+  FAIL insertion: clk reaches its 7621 flops in 2.002 to 2.530 ns at slow_1p08V_125C (at most 2.5)
+  FAIL skew: clk skew 0.528 ns over its 7621 flops, gated ones included, at slow_1p08V_125C (at most 0.5)
+  PASS slew: worst clock pin slew 129.7 ps (dl_clk, flops) at typ_1p20V_25C (at most 150)
+  PASS tree_power: the clock trees take 11.508 mW at typ_1p20V_25C on the workload activity (at most 18)
+
+With the GDS fill extracted, slow setup was +1.083 ns inside the core and
++0.192 ns on the outputs in func, fast hold +0.093 ns and output hold
++0.056 ns. The per-layer antenna run was stopped at 05:11 to free the
+machine for eco-2.0i, and the timing reports were not run.
+``runs/eco_2_0h.png`` is its GDS.
 
 From ba607f1 the stage frees cells only beside the SRAM output buffers,
 so that a resized SRAM register that lands far gets its leaf buffer
