@@ -57,7 +57,7 @@ mends both causes; its run (eco-2.0i) had not ended when this was written.
 
 The clock tree record's `clk` targets stand in `signoff/pending` after
 three attempts (insertion at most 2.5 ns and skew at most 0.5 ns at slow,
-2.539 ns and 0.536 ns in clean-2.0e), so `make clock-targets` fails. Open:
+2.530 ns and 0.528 ns in eco-2.0h), so `make clock-targets` fails. Open:
 a sign-off pass of the ECO stage of ba607f1, then the release commit with
 the 2.0 views, digest and record, `signoff run --release` on it and a
 clean `make signoff` of it. The targets table below still gives release
