@@ -570,3 +570,21 @@ standard-cell utilization of the core, macros included.
      - 0
      - 61.2%
      - Release 2.0
+   * - ci10
+     - ``.ci/run`` with CI=true and an empty HOME on a clean clone of 1eb7908: 10 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0
+   * - ci11
+     - ``.ci/run`` with CI=true and an empty HOME on a clean clone of 3fcd910: 10 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0
