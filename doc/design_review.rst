@@ -208,7 +208,7 @@ Protocol models
        waits for its slot.
      - medium
      - A full FIFO holds the quantizer; the ring absorbs the pause.
-     - bench ``short``; ``make model``
+     - bench ``short`` (``make model`` checks the drop rule, not the hold)
 
 
 Review of the revised floorplan

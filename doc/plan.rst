@@ -182,11 +182,11 @@ At 100 Msps and 120 MHz a line of ``N`` samples arrives in ``1.2 (N + 1)``
 cycles, its LINE_START included, so 156 cycles for 129 samples. A line of
 129 to 256 samples is a full block and a short one. The quantizer takes the
 next descriptor 133 or 134 cycles after a full block's, and the allocator
-needs 34 steps a block. Without the slot the allocator could start a block
-only once the quantizer had taken the one before, so its 34 steps for the
-next line's full block followed every short block, and a line of 129
-samples took 134 + 34 = 168 cycles. With the slot both of a line's descriptors are
-ready before the quantizer needs them. In the bench run ``lines`` (lines of
+needs 34 steps a block. The descriptor slot lets the allocator work on the
+next block while the quantizer works on the one before, so its 34 steps
+overlap the quantizer's 134 cycles for a full block and the short block
+after it, and both of a line's descriptors are ready before the quantizer
+needs them. In the bench run ``lines`` (lines of
 129 to 137 samples back to back) each quantizer took a full block's
 descriptor 22 to 33 cycles after the short block's, so every line took the
 156 to 166 cycles of its input, and no line or sample was dropped. Longer

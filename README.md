@@ -25,8 +25,7 @@ Release 2.0's function differs from release 1.2's (Luapula-FDBAQ
 integration, Revisions and spare cells). A one-entry descriptor slot in
 each channel lets the rate allocator work a block ahead of the quantizer,
 so lines of 129 to 137 samples sent back to back at 100 Msps are no
-longer dropped (they lost 4 of 86 lines in the bench run `lines` without
-it). A rate choice takes the set point, gain and enable of LOOP in one
+longer dropped. A rate choice takes the set point, gain and enable of LOOP in one
 step, so a LOOP write can no longer give a rate from neither value. The
 control decoder loads a receive word only when the FIFO holds one, which
 the assertion `word_loaded` checks. Each repair has a test that failed
