@@ -35,6 +35,7 @@ ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
 ECO_TIMEOUT ?= 10800
 eco: route
 	$(MAKE) --no-print-directory $(ECO_ODB)
+	$(MAKE) --no-print-directory $(ECO_CLOCK_ODB)
 
 # A failed or timed-out ECO leaves the routed database as it was and a marker, 5_4_eco.failed, so that the run
 # still ends in a GDS; make signoff fails its eco step on the marker
@@ -53,6 +54,24 @@ $(ECO_ODB): $(FLOW_RESULTS)/5_route.odb
 	  echo "see $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_4_eco.log" > $(FLOW_RESULTS)/5_4_eco.failed; \
 	  cp $(FLOW_RESULTS)/5_route.odb $@; \
 	fi
+	touch $@
+
+# The clock leaf stage (flow/eco_clock.tcl) feeds a leaf buffer that the ECO stage hung far out on
+# a compact leaf net from the net above. Its result stands in for the routed database too; the
+# ECO's file is touched after the copy and this stage's after that, so that make runs neither again
+ECO_CLOCK_ODB := $(FLOW_RESULTS)/5_5_eco_clock.odb
+$(ECO_CLOCK_ODB): $(ECO_ODB)
+	rm -f $(FLOW_RESULTS)/5_5_eco_clock.failed
+	rm -f $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_5_eco_clock.log
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_clock.tcl) RUN_LOG_NAME_STEM=5_5_eco_clock > /dev/null; \
+	if grep -q "^eco clock: done" $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_5_eco_clock.log 2> /dev/null; then \
+	  cp $@ $(FLOW_RESULTS)/5_route.odb; \
+	else \
+	  echo "clock leaf stage failed: the ECO's database goes on"; \
+	  echo "see $(FLOW_WORK)/logs/ihp-sg13g2/fdbaq_chip/base/5_5_eco_clock.log" > $(FLOW_RESULTS)/5_5_eco_clock.failed; \
+	  cp $(ECO_ODB) $@; \
+	fi
+	touch $(ECO_ODB)
 	touch $@
 
 # the seal ring and the kit's metal fill come from the kit's own scripts; the metal fill is kept

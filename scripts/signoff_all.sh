@@ -18,6 +18,7 @@ fi
 
 # the ECO stage leaves a marker when it failed and the routed database went on unrepaired
 step eco-stage test ! -e "$results/5_4_eco.failed"
+step eco-clock-stage test ! -e "$results/5_5_eco_clock.failed"
 
 # The per-layer digest of this GDS is the base of the next metal-only revision. Once it is
 # committed, a rebuild must give the same layers
