@@ -570,6 +570,15 @@ standard-cell utilization of the core, macros included.
      - 0
      - 61.2%
      - Release 2.0
+   * - eco-2.0i
+     - the ECO stage of ba607f1 on clean-2.0e's routed database, then ``make signoff NUM_CORES=8``; sign-off FAIL: 26 passed, clocks (seven pins at 179.89 ps at typical behind a leaf net stretched 595 um to the leaf buffer of a moved register), grid and electrical only on pending rows that no longer fail, rebuilt open; IR drop 0.191%
+     - +0.325
+     -
+     - +0.057
+     - congested, cleared
+     - 0
+     - 61.2%
+     - Release 2.0
    * - ci10
      - ``.ci/run`` with CI=true and an empty HOME on a clean clone of 1eb7908: 10 passed, 0 failed
      -

@@ -786,6 +786,53 @@ machine for eco-2.0i, and the timing reports were not run.
 
 From ba607f1 the stage frees cells only beside the SRAM output buffers,
 so that a resized SRAM register that lands far gets its leaf buffer
-instead, and releases the buffers before ``global_connect``. That stage
-(run eco-2.0i) was started on another copy of clean-2.0e's routed
-database at 04:34 and had not ended when this record was written.
+instead, and releases the buffers before ``global_connect``.
+
+Run eco-2.0i
+------------
+
+The ECO stage of ba607f1 on another copy of clean-2.0e's routed
+database. A first start at 04:34 was cut at the end of a session in its
+antenna rounds; the stage was started again on the same copy at 06:36
+UTC (``make eco NUM_CORES=8`` in a clone of cd6c158) and ended at 07:56,
+80 minutes later, after four antenna rounds (66, 27, 5 and 1 diodes)::
+
+  eco: legalizing with 51480 cells locked and 5 beside 2 macro output buffers free to shift
+  eco: cells that were placed before moved up to 575.3 um, 20 of them over 20 um
+  eco: u_core.u_chan1.u_alloc.map0_men$_DFF_PN0_ was moved over 150 um from its clock driver and gets a leaf buffer
+  eco after: setup 0.811 ns, hold 0.101 ns, slew 75 and capacitance 20 violations
+
+The two SRAM output buffers landed 130 and 190 um from their pins, at the
+east end of the channel between u_chan1's map and block buffer SRAMs,
+whose rows were full. ``make signoff NUM_CORES=8`` then went on from the
+GDS step, and the recording sign-off printed::
+
+  figures: bench_rx_msps=100 synth_cells=50057 die_area_um2=6.091e+06 core_area_um2=3.0821e+06 cell_area_um2=9.902e+05 wire_length_um=4.0343e+06 power_mw=110.48 period_ns=8.333 setup_slack_ns=0.32496 hold_slack_ns=0.057127 timed_endpoints=78125 exceptions=26 excepted_endpoints=18956 max_delays_ns=8.333 multicycles=7 core_power_mw=43.753
+  SIGNOFF FAIL fdbaq_chip (not signed off): 26 passed; failed: grid, clocks, electrical; open: rebuilt; not applicable: frozen, levels, faults, record
+
+Both of eco-2.0h's own misses are gone: ``grid`` and ``electrical``
+failed only on their pending rows, which no longer fail, and the drop
+analysis ran (0.191%, 2.30 mV). Setup +0.325 ns at slow, hold +0.057 ns
+at fast, clock power 11.56 mW, core power 43.75 mW. The one real miss is
+``clocks``: ``slew/*/typ_1p20V_25C: 179.89 ps (at most 150),
+u_core.u_chan1.u_alloc.u_map0.u_collar.bist_ren$_DFF_PN0_/CLK; 7 of 8328
+pins over``. The leaf buffer that the stage gave ``map0_men`` stands
+beside the register's new place, at (795, 1191), and is fed from the
+register's old leaf net, ``clktree_clk_leaf_166_net``, whose buf_4
+driver stands at (536, 1527) beside the map SRAM with seven other
+registers. That net now runs 595 um to the new buffer, and its seven
+clock pins are the seven over the bound.
+
+The SRAM input slews of the ECO database, read in a probe on its own
+extraction at slow, were at most 0.589 ns (``A_MEN`` of the same SRAM,
+driven by the moved ``map0_men``) against the SRAM views' 0.5952. The
+probe read ``A_MEN`` at 0.565 ns and ``A_REN`` at 0.756 ns before the
+stage, so the resizing of those registers was needed.
+
+The project checks were stopped in the scan shift simulation to free the
+machine; overflow, both floorplan checks and decap had passed.
+
+A clock leaf stage after the ECO stage (``flow/eco_clock.tcl``, from
+6def068) feeds such a buffer from the net one level up, here
+``clktree_clk_l2_23_net``, the input of the leaf buffer that drove it, so
+that the leaf keeps its length. Only those two nets are routed again.
