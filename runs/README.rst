@@ -579,6 +579,15 @@ standard-cell utilization of the core, macros included.
      - 0
      - 61.2%
      - Release 2.0
+   * - eco-2.0j
+     - the clock leaf stage of 6def068 on eco-2.0i's ECO database, then ``make signoff NUM_CORES=8``; sign-off OPEN: 29 passed, only rebuilt open (release 1.2's views committed); worst clock pin 131.47 ps, IR drop 0.191%, DRC and LVS clean; release 2.0's layout
+     - +0.325
+     -
+     - +0.057
+     - congested, cleared
+     - 0
+     - 61.2%
+     - Release 2.0
    * - ci10
      - ``.ci/run`` with CI=true and an empty HOME on a clean clone of 1eb7908: 10 passed, 0 failed
      -

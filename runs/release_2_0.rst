@@ -836,3 +836,38 @@ A clock leaf stage after the ECO stage (``flow/eco_clock.tcl``, from
 6def068) feeds such a buffer from the net one level up, here
 ``clktree_clk_l2_23_net``, the input of the leaf buffer that drove it, so
 that the leaf keeps its length. Only those two nets are routed again.
+
+Run eco-2.0j
+------------
+
+The clock leaf stage of 6def068 on eco-2.0i's ECO database, from 09:18
+UTC, and the rest of ``make signoff NUM_CORES=8`` after it in the same
+clone, brought to b7898be before the sign-off step (its changes after
+6def068 were records and the pending list only)::
+
+  eco clock: eco_clock_leaf_11, 595.1 um from clktree_clk_leaf_166, now fed from clktree_clk_l2_23_net
+  eco clock: 2 nets to route again
+
+The stage took 17 minutes, its detailed route five of them, and ended
+with 0 router violations and 0 antenna violations, so no diode was added.
+GDS, digest, dry run and views passed, and the recording sign-off
+printed::
+
+  figures: bench_rx_msps=100 synth_cells=50057 die_area_um2=6.091e+06 core_area_um2=3.0821e+06 cell_area_um2=9.902e+05 wire_length_um=4.0338e+06 power_mw=110.47 period_ns=8.333 setup_slack_ns=0.32511 hold_slack_ns=0.057127 timed_endpoints=78125 exceptions=26 excepted_endpoints=18956 max_delays_ns=8.333 multicycles=7 core_power_mw=43.737
+  SIGNOFF OPEN fdbaq_chip (not signed off): 29 passed; open: rebuilt; not applicable: frozen, levels, faults, record
+
+The worst clock pin reads 131.47 ps at typical (``u_core.u_dl_tx.hold[2]``,
+0 of 8,328 over 150). No pin is over its slew, capacitance or fanout
+limit, and the grid has every supply pin on its net. Setup is +0.325 ns at
+slow (+0.811 ns in shift), hold +0.057 ns at fast, IR drop 0.191% on VDD
+and 0.164% on VSS, antenna 0 nets, DRC (591 rules) and LVS clean,
+gatesim 24 of 24, coverage 99.7% of lines and 96.9% of branches, mutants
+26 of 30 and 19 of 20. Power at the workload is 110.47 mW, the core
+43.74 mW against the goal of 57 and the clock trees 11.54 mW against 18.
+
+``rebuilt`` was open only because ``views/`` held release 1.2's views:
+the Liberty views differ, while the LEF, the three SDC files and the pad
+map equal this run's. The release commit holds this run's views, its
+digest (``signoff/release_2_0.digest``), its record (``runs/signoff.csv``)
+and its layout picture (``runs/release_2_0.png``), and drops the
+``rebuilt`` row from ``signoff/pending``.

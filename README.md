@@ -7,10 +7,9 @@ samples at one of five rates with a flexible dynamic block-adaptive
 quantizer, and sends the coded blocks as packets over a 16-bit DDR downlink.
 The core runs at 120 MHz with ten SRAMs inside a ring of 75 pads.
 
-<img src="runs/release_1_2.png" width="420" alt="routed, sealed and filled chip of release 1.2: SRAMs dark, cells green, TopMetal straps and pads in colour, the keep-out hatched">
+<img src="runs/release_2_0.png" width="420" alt="routed, sealed and filled chip of release 2.0: SRAMs dark, cells green, TopMetal straps and pads in colour, the keep-out hatched">
 
-**Release 2.0 is in progress at HEAD and not yet signed off**
-(`runs/release_2_0.rst`). It is base revision 2, die revision 0x20, with
+**Release 2.0** (`runs/release_2_0.rst`) is base revision 2, die revision 0x20, with
 the pads, outline and limits of release 1.2, less core power, and three
 repairs of function. Release 1.2's core spent 76.54 mW at the workload,
 31.85 mW of it in the clock trees and 34.56 mW in flip-flops clocked every
@@ -31,38 +30,36 @@ control decoder loads a receive word only when the FIFO holds one, which
 the assertion `word_loaded` checks. Each repair has a test that failed
 without it (`runs/release_2_0.rst`, Function).
 
-Run clean-2.0e, `make signoff NUM_CORES=8` from a clean clone of 5b910ca,
-routed with no overflow and no violation and ended at SIGNOFF FAIL with 27
-checks passing (setup +0.324 ns, hold +0.057 ns, antenna 0 nets, IR drop
-0.191% on VDD, DRC, LVS, core power 43.74 mW against 57 and clock power
-11.55 mW against 18). It failed on clock pin slew (170.37 ps at typical
-against 150, a register beside an SRAM that the ECO stage sized up and
-moved 575 um), on one SRAM output's load (67.84 fF against 64) and on
-`rebuilt`. The ECO stage now buffers SRAM outputs near their limit and
-gives a register moved far from its clock leaf a leaf buffer of its own.
+Release 2.0's layout is that of run eco-2.0j. The flow up to the
+detailed route is that of run clean-2.0e (`make signoff NUM_CORES=8` from
+a clean clone of 5b910ca; nothing that the flow reads before the ECO stage
+has changed since). The ECO stage of `flow/eco.tcl` then ran on a copy of
+clean-2.0e's routed database (run eco-2.0i), and the clock leaf stage of
+`flow/eco_clock.tcl` on its result, followed by the rest of `make signoff`
+in the same clone at b7898be. That stage feeds a clock leaf buffer, which
+the ECO stage had hung 595 um out on a compact leaf net, from the net one
+level up. The recording sign-off ended SIGNOFF OPEN with 29 checks
+passing and only `rebuilt` open, since `views/` then held release 1.2's
+views; those views are now release 2.0's. The run's figures:
 
-Run eco-2.0h, that ECO stage on clean-2.0e's routed database and the rest
-of `make signoff` after it, mended both: the worst clock pin is at
-129.69 ps and no pin is over its capacitance limit. It ended at SIGNOFF
-FAIL with 25 checks passing (setup +0.193 ns on a downlink output, hold
-+0.054 ns, antenna 0 nets, DRC, LVS, gatesim, mutants 26 of 30 and 19 of
-20, core power 43.73 mW). Its own changes brought three misses: both SRAM
-output buffers were left off the supply nets (`grid`, and so no IR-drop
-figure), and a buffer on an SRAM write enable that its legalization moved
-200 um gave that pin 0.92 ns of slew at slow against 0.595 (`electrical`).
-These stand in `signoff/pending`, with `rebuilt` (`views/` holds release
-1.2's views), so release 2.0 is not signed off. The stage of ba607f1
-mends both causes; its run (eco-2.0i) had not ended when this was written.
+- setup +0.325 ns at slow (an output path), +0.811 ns in shift; hold
+  +0.057 ns at fast.
+- No pin over its slew, capacitance or fanout limit. The worst clock pin
+  is at 131.47 ps at typical.
+- IR drop 0.191% on VDD and 0.164% on VSS; antenna 0 nets; DRC and LVS
+  clean.
+- Gate-level simulation 24 of 24; mutants 26 of 30 and 19 of 20.
+- Power 110.47 mW at the workload, of which the core takes 43.74 mW
+  against the goal of 57 and the clock trees 11.54 mW against 18.
 
-The clock tree record's `clk` targets stand in `signoff/pending` after
-three attempts (insertion at most 2.5 ns and skew at most 0.5 ns at slow,
-2.530 ns and 0.528 ns in eco-2.0h), so `make clock-targets` fails. Open:
-a sign-off pass of the ECO stage of ba607f1, then the release commit with
-the 2.0 views, digest and record, `signoff run --release` on it and a
-clean `make signoff` of it. The targets table below still gives release
-1.2's figures; release 2.0's are in `runs/release_2_0.rst`. Release 1.2's
-patch, ECO configuration and scripts no longer build at HEAD: they are
-kept in `eco/release_1_2/` and run at 64c0d5b.
+The clock tree record's `clk` targets (insertion at most 2.5 ns and skew
+at most 0.5 ns at slow) are still missed after three attempts. They stand
+in `signoff/pending`, so `make clock-targets` fails. A clean `make
+signoff` of the release commit, which would rebuild the layout from
+synthesis and compare its GDS with `signoff/release_2_0.digest`, has not
+been run: it takes about six hours. Release 1.2's patch, ECO
+configuration and scripts no longer build at HEAD. They are kept in
+`eco/release_1_2/` and run at 64c0d5b.
 
 **Release 1.2** (`runs/release_1_2.rst`) is a metal-only revision of
 release 1.1. Read per layer, with a diode counted only from the metal that
@@ -223,7 +220,7 @@ also needs Debian's `rumur`.
 | `make floorplan-check` | utilization, keep-out, pads, macro columns, bank-channel density, nets across macro groups, SRAM output wires, signal layers, supplies and scan chains of the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | trace and shift every scan chain of a database (`SCAN_ODB=...`) |
-| `make cts`, `make route`, `make eco`, `make gds` | the base flow on through the clock tree, routing, the ECO stage on the routed database (`flow/eco.tcl`) and a sealed, filled GDS |
+| `make cts`, `make route`, `make eco`, `make gds` | the base flow on through the clock tree, routing, the ECO stage on the routed database (`flow/eco.tcl`), the clock leaf stage after it (`flow/eco_clock.tcl`) and a sealed, filled GDS |
 | `make timing TIMING_DATABASE=6_final.odb` | worst paths, port-register skew and the downlink output muxes' select lag (DR-11), one mode and one corner a session |
 | `make current-density`, `make peak-power` | the project's checks on the full sign-off run's current files and power figures |
 | `make power-report` | the power-integrity record of the full sign-off run: drop per rail with a drop map, current density per layer and via class, each supply pad's current |
@@ -255,5 +252,5 @@ also needs Debian's `rumur`.
 | `signoff/` | sign-off configuration, the locked limits, pending items |
 | `doc/` | specification, plan, review table, protocol models |
 | `runs/` | run table and records |
-| `views/` | release 1.2's hand-off views, which the ECO's sign-off compares with each run's rebuilt ones |
+| `views/` | release 2.0's hand-off views, which sign-off's `rebuilt` check compares with each run's rebuilt ones |
 | `eco/release_1_2/` | release 1.2's RTL and test patch, its ECO and setup sign-off configurations, release 1.1's digest and the spare-cell rehearsal, outside the build and CI; they run at 64c0d5b (the rehearsal at a6e9c04), as `eco/release_1_2/README.rst` gives |
