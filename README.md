@@ -105,43 +105,46 @@ db3397b and run `make signoff`.
 
 ## Targets and results
 
-Figures are release 1.2's, from run clean-1.2 (`make signoff` at the
-release commit, `runs/release_1_2.rst`), where the metal change leaves
-them at release 1.1's values (run clean-1.1, `runs/release_1_1.rst`);
-release 1.0's are in `runs/release_1_0.rst`.
+Figures are release 2.0's, from run eco-2.0j (sign-off and the project
+checks of `make signoff`, `runs/release_2_0.rst`); release 1.2's are in
+`runs/release_1_2.rst` and release 1.0's in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | met: setup +0.711 ns in func and mbist (an output path) and +0.736 ns in shift at slow, +2.640 ns at typical, +3.689 ns at fast; with the GDS fill extracted +0.768 ns on the core's paths in func and +0.681 ns in shift | clean-1.2 (sign-off, `make fill-timing`) |
-| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup +0.711 ns at slow, output hold +0.050 ns at fast; select lag 2.288 ns at slow and 0.964 ns at fast | clean-1.2 |
-| Receive inputs | 4.5 ns of 10 ns | met in every mode and corner; port skew at most 0.541 ns | clean-1.2 |
-| Hold, slow and fast corners | no violation | met: +0.349 ns at slow, +0.050 ns at fast (output hold), +0.066 ns inside the core | clean-1.2 |
-| Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | clean-1.2 (sign-off bench) |
-| Size | about 31,000 cells | 36,378 logic cells, 47,121 with buffers; 52,520 placed with the tree, repair, diodes and 1,040 spare cells | clean-1.2 |
-| Starting utilization | 53%, square die, near pad-limited | 57.7% placed, 60.6% routed; die 2,468 um square (6.09 mm2 against the 6.2 mm2 goal) | clean-1.2 |
-| Routability | no global-route overflow | 0 overflow, 0 router markers after the detailed route and the ECO | clean-1.2 |
-| Electrical | Liberty slew, capacitance and fanout limits | 0 pins over at every corner in every mode (pads' board load excepted) | clean-1.2 |
-| Clock slew | at most 150 ps at typical | 131.6 ps | clean-1.2 |
-| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | 0.266% on VDD, 0.283% (3.39 mV) on VSS at the workload | clean-1.2 (`runs/power_integrity.txt`) |
-| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 143.32 mW with pads; 63.78 mA a rail, 79.73 mA at 1.25 times; core pads 8.6 to 18.6 mA on VDD and 10.4 to 14.5 mA on VSS; IOVDD and IOVSS 13.90 mA each at the workload, 20.20 mA with the pads' internal power | clean-1.2 (`make peak-power`, `make power-report`) |
-| DC current density | at most 70% of the LEF limit at 1.25 times peak | 0.931 of that bound at worst (a VSS Via2 of a rail stack); in the bank channels 0.259 and 0.779 | clean-1.2 (`make current-density`, `make current-density-channels`) |
-| Antenna | no net over the kit's ratios | 0 nets in sign-off; read per layer with a diode counted only from the metal that joins it, 0 gates over the kit's ratio (release 1.1: two at Metal3, 205.7 and 200.9) | clean-1.2 (sign-off, `make antenna-layers`) |
-| DRC | the kit's deck clean | clean, the metal fill step's windows at 30.0% or more; the kit's full deck with its extra rules (863 rules) clean on release 1.0's and on release 1.1's layout | clean-1.2, full-drc-1.0, full-drc-1.1d |
-| LVS | clean | 24 of 24 items | clean-1.2 |
-| Memory BIST, final netlist | a fault in each SRAM found | 10 of 10 SRAMs; every full BIST 10,256 cycles (85.46 us) at gate level | clean-1.2 (sign-off gatesim) |
-| RTL coverage | 90% of lines and branches | 99.7% lines, 96.5% branches, the design's own bench | clean-1.2 (sign-off coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20), the patched copy's bench | clean-1.2 (sign-off mutants) |
-| Spare cells and decap (release 1.1) | about 1.5% of the placed cells within about 150 um of every row point; decap from the free rows | 65 clusters, 1,040 cells (2.0%), every sampled row point within 138 um; 0.770 nF of LOCKED decap, alike in every database and the GDS | clean-1.2 (`make floorplan-check`, `make decap-check`) |
-| Die revision (release 1.2) | metal revision 1, status word 0 `[7:0]` 0x11, by metal alone | 0x11 in every status packet of the patched bench; cells added, removed, resized and moved 0, nets re-routed 3; six masks differ from release 1.1 (Metal1, Via1, Metal2, Metal3, Via3, Metal4), every other layer equal | clean-1.2 (ECO sign-off `frozen`, `make eco-masks`) |
+| Core clock, every mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps setup and 50 ps hold uncertainty | met: setup +0.325 ns in func and mbist (an output path) and +0.811 ns in shift at slow, +2.387 ns at typical, +3.505 ns at fast; with the GDS fill extracted +1.086 ns on the core's paths in func and +0.780 ns in shift | eco-2.0j (sign-off, `make fill-timing`) |
+| Downlink outputs | 4.0 ns per 10 ns edge window into 10 pF | output setup +0.325 ns at slow, output hold +0.057 ns at fast (`dl_data[9]`); select lag 2.353 ns at slow and 0.972 ns at fast | eco-2.0j (sign-off, `make fill-timing`) |
+| Receive inputs | 4.5 ns of 10 ns | met in every mode and corner; port skew at most 0.122 ns on `rx_clk` in func, 0.587 ns on `dl_clk` in shift (bound 1.2) | eco-2.0j |
+| Hold, slow and fast corners | no violation | met: +0.286 ns at slow, +0.057 ns at fast (output hold), +0.101 ns inside the core | eco-2.0j |
+| Throughput | both channels at 100 Msps, at least 100 Msps recovered (`bench_rx_msps`) | 100.00 | eco-2.0j (sign-off bench) |
+| Size | about 31,000 cells | 38,161 logic cells, 50,057 with buffers; 53,987 placed with the trees, repair, diodes and 1,040 spare cells | eco-2.0j |
+| Starting utilization | 53%, square die, near pad-limited | 59.0% placed, 61.2% routed; die 2,468 um square (6.09 mm2 against the 6.2 mm2 goal) | eco-2.0j |
+| Routability | no global-route overflow | 0 overflow (Metal2 28.6% and Metal3 28.8% used), 0 router markers after the detailed route, the ECO stage and the clock leaf stage | eco-2.0j |
+| Electrical | Liberty slew, capacitance and fanout limits | 0 pins over at every corner in every mode (pads' board load excepted) | eco-2.0j |
+| Clock slew | at most 150 ps at typical | 131.47 ps | eco-2.0j |
+| Core power (release 2.0) | core at the workload at most 57 mW (25% under release 1.2's 76.54), clock trees at most 18 mW | 43.74 mW, clock trees 11.54 mW (110.47 mW with the pads) | eco-2.0j (sign-off goals) |
+| Clock tree (release 2.0) | `clk` insertion at most 2.5 ns and skew at most 0.5 ns at slow | missed: insertion 2.002 to 2.537 ns, skew 0.535 ns (in `signoff/pending`); clock pins 131.5 ps and trees 11.52 mW met | eco-2.0j (`make clock-targets`) |
+| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | 0.191% on VDD and 0.164% (1.97 mV) on VSS at the workload; 0.239% and 0.205% at 1.25 times | eco-2.0j (`make power-report`) |
+| Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 110.47 mW with pads; 36.45 mA a rail, 45.56 mA at 1.25 times; core pads 4.8 to 10.2 mA on VDD and 6.1 to 8.5 mA on VSS; IOVDD and IOVSS 13.89 mA each at the workload | eco-2.0j (`make peak-power`, `make power-report`) |
+| DC current density | at most 70% of the LEF limit at 1.25 times peak | 0.568 of that bound at worst (a VSS Via3); in the bank channels 0.235 and 0.320 | eco-2.0j (`make current-density`, `make current-density-channels`) |
+| Antenna | no net over the kit's ratios | 0 nets in sign-off | eco-2.0j (sign-off) |
+| DRC | the kit's deck clean | clean (591 rules); the kit's full deck with its extra rules was run on releases 1.0 and 1.1 only | eco-2.0j, full-drc-1.0, full-drc-1.1d |
+| LVS | clean | 24 of 24 items | eco-2.0j |
+| Memory BIST, final netlist | a fault in each SRAM found | the bench's `bist` run passes at gate level on the final netlist | eco-2.0j (sign-off gatesim) |
+| RTL coverage | 90% of lines and branches | 99.7% lines, 96.9% branches, the design's own bench | eco-2.0j (sign-off coverage) |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | eco-2.0j (sign-off mutants) |
+| Spare cells and decap (release 1.1) | about 1.5% of the placed cells within about 150 um of every row point; decap from the free rows | 65 clusters, 1,040 cells (1.9%), every sampled row point within 137 um; 0.717 nF of LOCKED decap, alike in every database and the GDS | eco-2.0j (`make floorplan-check`, `make decap-check`) |
+| Die revision (release 2.0) | base revision 2, status word 0 `[7:0]` 0x20 | 0x20 in every status packet of the bench; eight revision bits, each tie abutting its tie of the other value | eco-2.0j (sign-off bench, floorplan check) |
 
 The chip is one flat level: there is no hardened block, so sign-off's
 timing is the flat timing of the whole chip and the `levels` check has no
 block to judge.
 
 RTL freeze: the RTL is frozen at commit 3d4090a, the RTL of the first full
-pass (`doc/plan.rst`, RTL freeze). The one change since is release 1.1's
-die revision (d773893), for the metal-only revision plan. A later RTL
-change needs a reason from a report, a review or a failing test. Coverage (90% of lines and branches) runs in CI with the bench and
+pass (`doc/plan.rst`, RTL freeze). The changes since are release 1.1's
+die revision (d773893), for the metal-only revision plan, and release
+2.0's base revision 0x20 (f878499), clock gates (34f2662) and three
+repairs of function (e8a988f, 5b910ca). A later RTL change needs a reason
+from a report, a review or a failing test. Coverage (90% of lines and branches) runs in CI with the bench and
 the mutants.
 
 ## What is closed and what is open
@@ -185,16 +188,32 @@ the base's, and the die revision pair check judged by the released value.
 The review of the release 1.2 plan (RC-1 to RC-5 in
 `doc/design_review.rst`) is covered by these runs. The ECO stage that gave
 the SRAM inputs a gate area and repaired antennas under the kit's ratios
-(run trial-1.2a) adds diodes in the base layers, so it is kept as
-`flow/eco_next_base.patch` for the next base revision.
+(run trial-1.2a) adds diodes in the base layers; it was kept for the next
+base revision and joined the base flow in release 2.0.
 
 A spare-cell change was rehearsed once on the same base and not released (run rehearsal-1.2, `runs/spare_rehearsal.rst`).
 
+Added in release 2.0 (`runs/release_2_0.rst`): the clock gates and the
+project's own trees for `clk` and `rx_clk`, the goals on core and clock
+power in sign-off, the clock tree targets (`make clock-targets`), the GDS
+digest of the base and the dry run of the metal-change scripts in `make
+signoff`, the three repairs of function with their cases, the ECO
+stage's SRAM output buffers and its leaf buffers for registers that
+legalization moved far, and the clock leaf stage after it.
+
 Open: the decap bounds a cycle's supply drop only if the pads delivered
 none of its charge; the supply's response with package and bond wires has
-not been analysed. The spare cells are 2.0% of the placed cells, against
+not been analysed. The spare cells are 1.9% of the placed cells, against
 about 1.5% planned, because covering the rows within 150 um took 65
 clusters and the kit's fanout limit three ties a cluster.
+The rows beside the SRAMs are full, so a cell that the ECO stage resizes
+there is moved far: in release 2.0 the register `map0_men` of channel 1
+went 575 um from its SRAM pin, with that pin at 0.589 ns of slew at slow
+against 0.595 in the stage's own extraction (run eco-2.0i), and two SRAM
+output buffers went 130 and 190 um from their pins. The remedy is room
+in those rows at placement, which needs a new layout from placement on.
+The `clk` insertion and skew targets are missed (above). Mutant survivors
+3 (equivalent), 16, 23, 31 and 99 stand (`runs/release_2_0.rst`).
 The top routing layer is not bounded by the locked limits, since the
 chip's ports are its bond pads on TopMetal2; the floorplan check's
 `signal_wires` item holds the rule that no signal is routed above Metal5.
