@@ -871,3 +871,24 @@ map equal this run's. The release commit holds this run's views, its
 digest (``signoff/release_2_0.digest``), its record (``runs/signoff.csv``)
 and its layout picture (``runs/release_2_0.png``), and drops the
 ``rebuilt`` row from ``signoff/pending``.
+
+The project checks of the same ``make signoff`` ran on after the release
+commit was made. Overflow (0, Metal2 28.56% and Metal3 28.84% used), both
+floorplan checks (59.0% placed; 65 spare clusters, every row point within
+137 um; revision ties for 0x20), decap (0.717 nF LOCKED in every database
+and the GDS), scan shift, four-state run, current density (0.568 of the
+bound at worst, a VSS Via3; 0.235 and 0.320 in the bank channels), peak
+power (110.47 mW, 36.45 mA a rail, 45.56 mA at 1.25 times), the power
+record (``runs/power_integrity_2_0.txt``: 0.191% on VDD and 0.164% on VSS
+at the workload, 0.239% and 0.205% at 1.25 times) and the power
+breakdown (``runs/power_breakdown_2_0.txt``) passed. The clock targets::
+
+  FAIL insertion: clk reaches its 7621 flops in 2.002 to 2.537 ns at slow_1p08V_125C (at most 2.5)
+  FAIL skew: clk skew 0.535 ns over its 7621 flops, gated ones included, at slow_1p08V_125C (at most 0.5)
+  PASS slew: worst clock pin slew 131.5 ps (dl_clk, flops) at typ_1p20V_25C (at most 150)
+  PASS tree_power: the clock trees take 11.518 mW at typ_1p20V_25C on the workload activity (at most 18)
+
+With the GDS fill extracted, slow setup in func was +1.086 ns inside the
+core (+1.095 without it) and +0.324 ns on the outputs, +0.780 ns in shift;
+fast hold +0.101 ns and output hold +0.058 ns; the select lag 2.365 ns at
+slow and 0.976 ns at fast.

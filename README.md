@@ -123,7 +123,7 @@ checks of `make signoff`, `runs/release_2_0.rst`); release 1.2's are in
 | Clock slew | at most 150 ps at typical | 131.47 ps | eco-2.0j |
 | Core power (release 2.0) | core at the workload at most 57 mW (25% under release 1.2's 76.54), clock trees at most 18 mW | 43.74 mW, clock trees 11.54 mW (110.47 mW with the pads) | eco-2.0j (sign-off goals) |
 | Clock tree (release 2.0) | `clk` insertion at most 2.5 ns and skew at most 0.5 ns at slow | missed: insertion 2.002 to 2.537 ns, skew 0.535 ns (in `signoff/pending`); clock pins 131.5 ps and trees 11.52 mW met | eco-2.0j (`make clock-targets`) |
-| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | 0.191% on VDD and 0.164% (1.97 mV) on VSS at the workload; 0.239% and 0.205% at 1.25 times | eco-2.0j (`make power-report`) |
+| Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | 0.191% on VDD and 0.164% (1.97 mV) on VSS at the workload; 0.239% and 0.205% at 1.25 times | eco-2.0j (`make power-report`, `runs/power_integrity_2_0.txt`) |
 | Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 110.47 mW with pads; 36.45 mA a rail, 45.56 mA at 1.25 times; core pads 4.8 to 10.2 mA on VDD and 6.1 to 8.5 mA on VSS; IOVDD and IOVSS 13.89 mA each at the workload | eco-2.0j (`make peak-power`, `make power-report`) |
 | DC current density | at most 70% of the LEF limit at 1.25 times peak | 0.568 of that bound at worst (a VSS Via3); in the bank channels 0.235 and 0.320 | eco-2.0j (`make current-density`, `make current-density-channels`) |
 | Antenna | no net over the kit's ratios | 0 nets in sign-off | eco-2.0j (sign-off) |
