@@ -606,3 +606,21 @@ standard-cell utilization of the core, macros included.
      -
      -
      - Release 2.0
+   * - release-2.0
+     - ``signoff run --release`` in a clean clone of d8310d9 on eco-2.0j's build: SIGNOFF PASS, 31 passed
+     - +0.325
+     -
+     - +0.057
+     -
+     - 0
+     - 61.2%
+     - Release 2.0
+   * - ci12
+     - ``.ci/run`` with CI=true and an empty HOME on a clean clone of d8310d9: 10 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0

@@ -892,3 +892,19 @@ With the GDS fill extracted, slow setup in func was +1.086 ns inside the
 core (+1.095 without it) and +0.324 ns on the outputs, +0.780 ns in shift;
 fast hold +0.101 ns and output hold +0.058 ns; the select lag 2.365 ns at
 slow and 0.976 ns at fast.
+
+Run release-2.0
+---------------
+
+``signoff run signoff/fdbaq_chip.toml --release --out build/signoff/release
+-j 6`` in a clean clone of d8310d9 (the release commit: eco-2.0j's views,
+digest, record and picture), with ``build`` linked to eco-2.0j's build,
+from 10:57 to 11:56 UTC beside the project checks of eco-2.0j::
+
+  PASS  rebuilt      8 of 8 items passed, 1 s
+  PASS  lvs          24 of 24 items passed, 3273 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS fdbaq_chip: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal eco-2.0j's. ``.ci/run`` with CI=true and an empty HOME
+on a clean clone of d8310d9 gave 10 passed and 0 failed (run ci12).

@@ -40,7 +40,12 @@ in the same clone at b7898be. That stage feeds a clock leaf buffer, which
 the ECO stage had hung 595 um out on a compact leaf net, from the net one
 level up. The recording sign-off ended SIGNOFF OPEN with 29 checks
 passing and only `rebuilt` open, since `views/` then held release 1.2's
-views; those views are now release 2.0's. The run's figures:
+views; those views are now release 2.0's.
+
+**Release 2.0 is commit d8310d9.** `signoff run signoff/fdbaq_chip.toml
+--release` in a clean clone of d8310d9 on eco-2.0j's build ended SIGNOFF
+PASS with 31 checks, the lock, `rebuilt` and the record included (run
+release-2.0). eco-2.0j's figures:
 
 - setup +0.325 ns at slow (an output path), +0.811 ns in shift; hold
   +0.057 ns at fast.
