@@ -893,10 +893,11 @@ core (+1.095 without it) and +0.324 ns on the outputs, +0.780 ns in shift;
 fast hold +0.101 ns and output hold +0.058 ns; the select lag 2.365 ns at
 slow and 0.976 ns at fast.
 
-The per-layer antenna run (``make antenna-layers``, 8 threads) began at
-11:23 and was still evaluating the cumulative ratios at 12:13, when this
-record was written; the timing reports (``make timing``) come after it.
-Neither result is recorded here.
+The per-layer antenna run (``make antenna-layers``, 8 threads, from
+11:23 to about 12:20) printed ``antenna per layer: 0 markers on 0 gate
+shapes`` and passed, and the timing reports (``make timing``) passed.
+``make signoff`` ended ``24 passed, 1 failed`` with ``failed steps:
+clock-targets``, the pending clock targets above.
 
 Run release-2.0
 ---------------

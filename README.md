@@ -131,7 +131,7 @@ checks of `make signoff`, `runs/release_2_0.rst`); release 1.2's are in
 | Static IR drop | at most 2% per rail at 1.25 times peak power (sign-off's limit 1.6% at the workload) | 0.191% on VDD and 0.164% (1.97 mV) on VSS at the workload; 0.239% and 0.205% at 1.25 times | eco-2.0j (`make power-report`, `runs/power_integrity_2_0.txt`) |
 | Peak power | planned 83 mA a rail, 104 mA at 1.25 times | 110.47 mW with pads; 36.45 mA a rail, 45.56 mA at 1.25 times; core pads 4.8 to 10.2 mA on VDD and 6.1 to 8.5 mA on VSS; IOVDD and IOVSS 13.89 mA each at the workload | eco-2.0j (`make peak-power`, `make power-report`) |
 | DC current density | at most 70% of the LEF limit at 1.25 times peak | 0.568 of that bound at worst (a VSS Via3); in the bank channels 0.235 and 0.320 | eco-2.0j (`make current-density`, `make current-density-channels`) |
-| Antenna | no net over the kit's ratios | 0 nets in sign-off; the per-layer read (`make antenna-layers`) on this GDS had not ended when this was written | eco-2.0j (sign-off) |
+| Antenna | no net over the kit's ratios | 0 nets in sign-off; read per layer with a diode counted only from the metal that joins it, 0 markers on 0 gate shapes | eco-2.0j (sign-off, `make antenna-layers`) |
 | DRC | the kit's deck clean | clean (591 rules); the kit's full deck with its extra rules was run on releases 1.0 and 1.1 only | eco-2.0j, full-drc-1.0, full-drc-1.1d |
 | LVS | clean | 24 of 24 items | eco-2.0j |
 | Memory BIST, final netlist | a fault in each SRAM found | the bench's `bist` run passes at gate level on the final netlist | eco-2.0j (sign-off gatesim) |
