@@ -624,3 +624,12 @@ standard-cell utilization of the core, macros included.
      -
      -
      - Release 2.0
+   * - ci13
+     - ``.ci/run`` with CI=true and an empty HOME on a clean clone of fd28ba1: 10 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0
