@@ -20,6 +20,9 @@ build of run clean-1.1, made from a clean checkout of the release commit
 (the same layout as run trial-1.1d). Release 1.2 is a metal-only
 revision of release 1.1, signed off on the build of run clean-1.2, and
 release 1.1's figures stand for it except where this document gives 1.2's.
+Release 2.0 is not signed off: its ``clk`` clock-tree insertion and skew
+targets are missed, and no clean build of its release commit has been
+made. Its figures here are those of run eco-2.0j.
 Figures of run ninth-pass stand where release 1.1 does not change them
 (the pads' and supplies' figures of the same workload). What is limited
 is listed under Limits and open items.

@@ -30,22 +30,20 @@ control decoder loads a receive word only when the FIFO holds one, which
 the assertion `word_loaded` checks. Each repair has a test that failed
 without it (`runs/release_2_0.rst`, Function).
 
-Release 2.0's layout is that of run eco-2.0j. The flow up to the
-detailed route is that of run clean-2.0e (`make signoff NUM_CORES=8` from
-a clean clone of 5b910ca; nothing that the flow reads before the ECO stage
-has changed since). The ECO stage of `flow/eco.tcl` then ran on a copy of
-clean-2.0e's routed database (run eco-2.0i), and the clock leaf stage of
-`flow/eco_clock.tcl` on its result, followed by the rest of `make signoff`
-in the same clone at b7898be. That stage feeds a clock leaf buffer, which
-the ECO stage had hung 595 um out on a compact leaf net, from the net one
-level up. The recording sign-off ended SIGNOFF OPEN with 29 checks
-passing and only `rebuilt` open, since `views/` then held release 1.2's
-views; those views are now release 2.0's.
+Release 2.0's layout is that of run eco-2.0j, built in stages: the
+route of run clean-2.0e, the ECO stage of `flow/eco.tcl` (run eco-2.0i)
+and the clock leaf stage of `flow/eco_clock.tcl` (run eco-2.0j), as
+`runs/release_2_0.rst` records.
 
-**Release 2.0 is commit d8310d9.** `signoff run signoff/fdbaq_chip.toml
---release` in a clean clone of d8310d9 on eco-2.0j's build ended SIGNOFF
-PASS with 31 checks, the lock, `rebuilt` and the record included (run
-release-2.0). eco-2.0j's figures:
+**Release 2.0 is commit d8310d9, and it is not signed off.** The `clk`
+insertion and skew targets of the clock tree record (at most 2.5 ns and
+0.5 ns at slow) are missed after three attempts, at 2.537 ns and
+0.535 ns; they stand in `signoff/pending`, and `make clock-targets`
+fails. No clean `make signoff` of d8310d9, which rebuilds the layout from
+synthesis and compares its GDS with `signoff/release_2_0.digest`, has
+been run. `signoff run signoff/fdbaq_chip.toml --release` in a clean
+clone of d8310d9 on eco-2.0j's build ended SIGNOFF PASS with 31 checks
+(run release-2.0). eco-2.0j's figures:
 
 - setup +0.325 ns at slow (an output path), +0.811 ns in shift; hold
   +0.057 ns at fast.
@@ -57,14 +55,8 @@ release-2.0). eco-2.0j's figures:
 - Power 110.47 mW at the workload, of which the core takes 43.74 mW
   against the goal of 57 and the clock trees 11.54 mW against 18.
 
-The clock tree record's `clk` targets (insertion at most 2.5 ns and skew
-at most 0.5 ns at slow) are still missed after three attempts. They stand
-in `signoff/pending`, so `make clock-targets` fails. A clean `make
-signoff` of the release commit, which would rebuild the layout from
-synthesis and compare its GDS with `signoff/release_2_0.digest`, has not
-been run: it takes about six hours. Release 1.2's patch, ECO
-configuration and scripts no longer build at HEAD. They are kept in
-`eco/release_1_2/` and run at 64c0d5b.
+Release 1.2's patch, ECO configuration and scripts no longer build at
+HEAD. They are kept in `eco/release_1_2/` and run at 64c0d5b.
 
 **Release 1.2** (`runs/release_1_2.rst`) is a metal-only revision of
 release 1.1. Read per layer, with a diode counted only from the metal that
@@ -225,8 +217,11 @@ chip's ports are its bond pads on TopMetal2; the floorplan check's
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off;
-only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`
+The project needs the machine's `signoff` command, the project's
+sign-off. A release is signed off when one `make signoff` from a clean
+checkout passes: sign-off at SIGNOFF PASS at every level and every one of
+the project's own checks passing. SIGNOFF PASS alone does not sign off a
+release. The project also needs OpenROAD-flow-scripts in `$FLOW_HOME`
 with OpenROAD and Yosys (slang front end), the IHP SG13G2 kit in
 `$PDK_ROOT`, Verilator 5, Icarus Verilog 13 and Python 3. `make model`
 also needs Debian's `rumur`.
