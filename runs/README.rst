@@ -633,3 +633,12 @@ standard-cell utilization of the core, macros included.
      -
      -
      - Release 2.0
+   * - ci14
+     - ``.ci/run`` with CI=true and an empty HOME on a clean clone of 4270326: 10 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0
